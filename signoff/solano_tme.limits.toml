@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2112
+
+# Outline frozen at RTL freeze: the L of 262.44 x 131.22 um (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 34437.4
