@@ -58,6 +58,57 @@ equiv-placed: $(SYNTH_NETLIST)
 	test -f "$(PLACED_NETLIST)"
 	$(call equiv_job,$(EQUIV_DIR)/placed,$(PLACED_NETLIST))
 
+# EQUIVALENCE OF THE OFFSET UNITS
+# Each lane's offset unit is cut out of a netlist at its registers and proved
+# against offset_inject register by register. The whole-block check of the
+# final netlist left the product registers of this unit undecided.
+OFFSET_NETLIST ?= $(BUILD)/flow/final/$(TOP).v
+OFFSET_DIR := $(BUILD)/equiv-offset
+OFFSET_BAD_DIR := $(BUILD)/equiv-offset-bad
+OFFSET_LANES := 0 1 2
+
+define offset_reference
+	rm -rf $(1) && mkdir -p $(1)
+	$(SYNTH) ref --top offset_inject $(addprefix --lib ,$(SS_LIBS)) \
+		--findings $(1)/reference.findings -o $(1)/reference.v rtl/offset_inject.sv
+endef
+
+offset_summary = $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	parts = ["%s (exit %d)" % (r["verdict"].lower(), r["exit_code"])]; \
+	parts += ["%d registers paired" % r["registers"]["paired"]] if "registers" in r else []; \
+	parts += ["%d outputs" % r["counted"]["outputs_compared"], "%.1f s" % r["resources"]["wall_s"]]; \
+	failing = [point["candidate"] for point in r.get("diagnosis", {}).get("failing", [])]; \
+	parts += ["differs at " + " ".join(failing[:4])] if failing else []; \
+	print("equiv-offset: lane %s: %s" % (sys.argv[2], ", ".join(parts)))' $(1)/report.json $(2)
+
+offset_cut = mkdir -p $(1)/inputs && cp $(dir $(1))reference.v $(dir $(1))reference.v.boxes $(1)/inputs/ && \
+	$(PYTHON) flow/cut_offset.py $(2) $(1)/inputs/netlist.v --lane $(3) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) && \
+	sed -e 's|@LIBERTY@|$(LIBERTY_LIST)|' -e 's|@THREADS@|$(THREADS)|' tools/equiv_offset.yaml > $(1)/job.yaml
+
+equiv-offset:
+	test -f "$(OFFSET_NETLIST)"
+	$(call offset_reference,$(OFFSET_DIR))
+	status=0; for lane in $(OFFSET_LANES); do \
+		$(call offset_cut,$(OFFSET_DIR)/lane$$lane,$(OFFSET_NETLIST),$$lane) || exit 1; \
+		(cd $$(realpath $(OFFSET_DIR)/lane$$lane) && $(EQUIV) --config job.yaml) || status=1; \
+		$(call offset_summary,$(OFFSET_DIR)/lane$$lane,$$lane) || status=1; \
+	done; exit $$status
+
+# One AND2 of lane 0's partial products becomes an OR2 in a copy of the
+# netlist, and the lane's check must then answer not equivalent (exit 1).
+equiv-offset-bad:
+	test -f "$(OFFSET_NETLIST)"
+	$(call offset_reference,$(OFFSET_BAD_DIR))
+	sed -E 's/^( *)AND2(x[0-9]+_ASAP7_75t_[A-Z]+ \\u_lane\[0\]\.u_path\.u_offset\._0848_ )/\1OR2\2/' \
+		$(OFFSET_NETLIST) > $(OFFSET_BAD_DIR)/$(TOP).v
+	test "$$(diff $(OFFSET_NETLIST) $(OFFSET_BAD_DIR)/$(TOP).v | grep -c '^>')" = 1
+	$(call offset_cut,$(OFFSET_BAD_DIR)/lane0,$(OFFSET_BAD_DIR)/$(TOP).v,0)
+	cd $$(realpath $(OFFSET_BAD_DIR)/lane0) || exit 2; \
+		$(EQUIV) --config job.yaml; status=$$?; \
+		$(call offset_summary,.,0); \
+		echo "equiv-offset-bad: the checker exited $$status on the changed netlist, 1 expected"; \
+		test $$status = 1
+
 # EARLY SIGN-OFF
 # The placed layout is judged once it exists, else the synthesized netlist.
 # EARLY_INPUT on the command line names another database or DEF.
@@ -65,4 +116,4 @@ early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/solano_tme.toml --early $(or $(EARLY_INPUT),$(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST)) \
 		--out $(EARLY_DIR) -j $(THREADS)
 
-.PHONY: equiv-placed
+.PHONY: equiv-placed equiv-offset equiv-offset-bad
