@@ -223,13 +223,14 @@ bumps: place
 	python3 flow/bumps.py --def $(PLACED_DEF) --out signoff/solano_tme.bumps.toml
 
 # ROUTED PICTURE
+# A run record names its run in the caption, for example
+# make routed-picture PICTURE_CAPTION="Routed layout of run 14, drawn at commit 53bac91"
+PICTURE_CAPTION ?= Routed layout of $(FINAL_DEF), drawn at commit $(shell git rev-parse --short HEAD)
+
 routed-picture: eco
 	mkdir -p doc/images
-	rm -f doc/images/routed.png
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FINAL_DEF) PICTURE=doc/images/routed.png \
-	    $(OPENROAD) -no_splash -exit flow/routed_picture.tcl
-	test -s doc/images/routed.png
-	python3 flow/png_gray.py doc/images/routed.png "Drawn by make routed-picture from $(FINAL_DEF)"
+	$(PYTHON) flow/routed_picture.py --def $(FINAL_DEF) --openroad $(OPENROAD) \
+	    --caption "$(PICTURE_CAPTION)" --output doc/images/routed.png
 
 # ROUTE MARKER CHECK
 # Of the five markers in the test case, three lie between a port and the
