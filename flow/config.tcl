@@ -11,7 +11,7 @@ set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 # Slow is the sign-off corner for setup, fast for hold. The SRAMs have only a
 # typical view, which both corners take with the derate in the SDC.
 set CORNERS {slow fast}
-array set CORNER_TAG {slow SS fast FF}
+array set CORNER_TAG {slow SS typical TT fast FF}
 set VT_LIST {LVT RVT SLVT}
 
 # CELL CHOICE
@@ -45,3 +45,15 @@ set PLACE_DENSITY 0.62
 # ROUTING
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+
+# HOLD MARGINS
+# The block keeps SOC_HOLD_MARGIN of hold slack at FF in both modes, for flat
+# timing at the SoC. The repairs on the tree and on global routes aim 2 ps
+# past it. Aiming past it by the full 6 ps that the step to sign-off's
+# extracted wires can cost took 1,801 hold buffers at global route and
+# overflowed an M2 edge beside TALLY, so the ECO mends the rest by sign-off's
+# own figures, again 2 ps past the margin.
+set SOC_HOLD_MARGIN 10
+set CTS_HOLD_MARGIN 12
+set GRT_HOLD_MARGIN 12
+set ECO_HOLD_EXTRA 2

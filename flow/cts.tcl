@@ -119,12 +119,12 @@ proc sinks_below {net} {
     return $found
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock clk_smp} {scene slow}} {
     set total 0.0
     foreach pin $pins {
-        with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
-        if {![regexp {\(clk_smp \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            error "cts: no clk_smp arrival at $pin"
+        with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "cts: no $clock arrival at $pin"
         }
         set total [expr {$total + ($early + $late) / 2}]
     }
@@ -483,6 +483,34 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "cts: $pads pad buffers"
 
+# RING CLOCK DELAY
+# In mode shift one tester clock drives both clock ports. The clk_ring tree
+# alone would clock the RING registers about 200 ps ahead of the clk_smp
+# registers that they feed, which misses hold across the ring crossing. A
+# delay line at the clk_ring root brings its mean arrival to that of clk_smp.
+# Its pads are the cells of the region pads, whose delay scales from SS to FF
+# like the trunk and trees, so one count serves both corners.
+set ring_net [[$block findBTerm clk_ring] getNet]
+set smp_sinks [sinks_below $clock_net]
+set ring_sinks [sinks_below $ring_net]
+lassign [centre [lindex [[$block findBTerm clk_ring] getBPins] 0]] ring_x ring_y
+set ring_pads 0
+for {set round 1} {$round <= 4} {incr round} {
+    set gaps {}
+    foreach corner {slow fast} {
+        dict set gaps $corner [expr {[mean_arrival $smp_sinks clk_smp $corner] - [mean_arrival $ring_sinks clk_ring $corner]}]
+    }
+    puts [format "cts: ring delay round %d, clk_smp ahead of clk_ring by %.1f ps at SS and %.1f ps at FF" \
+              $round [dict get $gaps slow] [dict get $gaps fast]]
+    set count [pad_count [dict get $gaps slow]]
+    if {$count == 0} {
+        break
+    }
+    pad [loads $ring_net] [expr {$ring_x - $PAD_SPACING * $count / 2}] [expr {$ring_y + 1.0}] $count
+    incr ring_pads $count
+}
+puts "cts: $ring_pads ring delay pads"
+
 # TRUNK WIRES
 create_ndr -name $TRUNK_RULE -width [list $TRUNK_LAYERS *2] -spacing [list $TRUNK_LAYERS *2]
 foreach net $trunk_nets {
@@ -503,13 +531,13 @@ detailed_placement
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the constraints take
 # from the tree once it is built.
+# Hold is repaired in both modes from here on.
 set ::clock_tree_built 1
-read_sdc $FUNC_SDC
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 optimize_mirroring

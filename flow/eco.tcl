@@ -3,55 +3,58 @@ source flow/load.tcl
 source flow/report_timing.tcl
 source flow/route_markers.tcl
 
-# Each pass repairs one mode, whose constraints make gives as FUNC_SDC, and
-# writes the stage that make names
+# Each pass mends the hold misses that sign-off found in one mode, with both
+# modes loaded, and writes the stage that make names
 set pass $::env(ECO_PASS)
 set stage_dir $FLOW_DIR/11_eco_$pass
 file mkdir $stage_dir
-set_propagated_clock [all_clocks]
+read_modes
+set pass_scenes [mode_scenes $pass]
+set setup_scenes {slow shift_slow}
+set all_scenes [concat [mode_scenes func] [mode_scenes shift]]
 
 # PARASITICS
-# The first pass judges the finished layout by sign-off's own extraction.
-# A later pass starts from wires that the pass before it changed, so it
-# extracts them itself.
+# The first pass judges the finished layout by sign-off's own extraction,
+# one file for every corner. A later pass starts from wires that the pass
+# before it changed, so it extracts them itself.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
-    read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-    read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+    read_spef $::env(ECO_SPEF_DIR)/SS.spef
 } else {
     extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 }
 
-proc worst_slack {delay corner} {
-    set paths [find_timing_paths -path_delay $delay -scenes $corner]
+proc worst_slack {delay scenes} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 10]
     if {![llength $paths]} {
-        error "eco: no $delay path at $corner"
+        error "eco: no $delay path in $scenes"
     }
     tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
 }
 
-proc endpoint_slack {endpoint delay corner} {
-    set paths [find_timing_paths -to $endpoint -path_delay $delay -scenes $corner]
+proc endpoint_slack {endpoint delay scenes} {
+    set paths [find_timing_paths -to $endpoint -path_delay $delay -scenes $scenes]
     if {![llength $paths]} {
-        error "eco: no $delay path to [get_full_name $endpoint] at $corner"
+        error "eco: no $delay path to [get_full_name $endpoint] in $scenes"
     }
-    get_property [lindex $paths 0] slack
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
 }
 
-set setup_before [worst_slack max slow]
-set hold_before [expr {min([worst_slack min slow], [worst_slack min fast])}]
-puts [format "eco: $pass before, setup SS %.1f ps, hold SS and FF %.1f ps" $setup_before $hold_before]
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+set setup_before [worst_slack max $setup_scenes]
+set hold_before [worst_slack min $all_scenes]
+puts [format "eco: $pass before, setup SS %.1f ps, hold in both modes %.1f ps" $setup_before $hold_before]
+report_checks -path_delay max -scenes $setup_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/setup_before.rpt
-report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes $pass_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/hold_before.rpt
 
 # SIGN-OFF HOLD MISSES
 # Sign-off times each corner in a session of its own, where every port's
 # reference register is the one nearest that corner's mean. This session
-# holds both corners, so its port paths can read tens of ps better than
-# sign-off's. Each end that sign-off failed is therefore mended by sign-off's
-# own figure, through delay put in before it and measured here.
-set HOLD_MARGIN 5
+# holds both corners, so its port paths can read several ps better than
+# sign-off's. Each end that sign-off found short of the margin is therefore
+# mended by sign-off's own figure, through delay put in before it and
+# measured here. TT and FF keep the block's hold margin for the SoC, SS
+# keeps positive slack.
 set misses {}
 if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
     foreach corner {SS TT FF} {
@@ -66,20 +69,22 @@ if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
                 continue
             }
             set slack [expr {[lindex $fields 4] * 1000.0}]
-            if {$slack >= 0} {
+            set wanted [expr {$corner eq "SS" ? 0 : $SOC_HOLD_MARGIN}]
+            if {$slack >= $wanted} {
                 continue
             }
             # TT needs no more than its own shortfall at FF, where a cell is fastest
             set side [expr {$corner eq "SS" ? "slow" : "fast"}]
             set endpoint [lindex $fields 5]
-            if {![dict exists $misses $endpoint $side] || [dict get $misses $endpoint $side] > $slack} {
-                dict set misses $endpoint $side $slack
+            set shortfall [expr {$wanted - $slack}]
+            if {![dict exists $misses $endpoint $side] || [dict get $misses $endpoint $side] < $shortfall} {
+                dict set misses $endpoint $side $shortfall
             }
         }
         close $handle
     }
 }
-puts "eco: sign-off failed hold at [dict size $misses] ends of $pass"
+puts "eco: sign-off found [dict size $misses] ends of $pass short of the hold margin"
 
 set own_before {}
 dict for {endpoint sides} $misses {
@@ -91,15 +96,15 @@ dict for {endpoint sides} $misses {
         error "eco: $endpoint from sign-off is not in the design"
     }
     dict set misses $endpoint object $object
-    foreach side {slow fast} {
-        dict set own_before $endpoint $side [endpoint_slack $object min $side]
+    foreach side {slow fast} scene $pass_scenes {
+        dict set own_before $endpoint $side [endpoint_slack $object min $scene]
     }
 }
 
 # SLEW AND LOAD
 # With the scan enable's case lifted, as for the design repair on global
 # routes, this session reads the same slews as sign-off.
-set case_value [expr {$pass eq "shift" ? 1 : 0}]
+set case_value 0
 unset_case_analysis [get_ports scan_en]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_case_analysis $case_value [get_ports scan_en]
@@ -126,32 +131,33 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $misses] > 0 || $limit_m
         repair_timing -setup -setup_margin 5 -skip_pin_swap
     }
     if {$hold_before < 0} {
-        repair_timing -hold -hold_margin $HOLD_MARGIN
+        repair_timing -hold -hold_margin $SOC_HOLD_MARGIN
     }
 
     # DELAY BEFORE EACH MISSED END
     # Buffers go in one at a time until this session sees the end gain what
-    # sign-off found missing plus the margin, and never past its setup slack.
+    # sign-off found missing plus a little, and never past its setup slack in
+    # either mode.
     set delay_cell BUFx2_ASAP7_75t_R
     set added 0
     dict for {endpoint sides} $misses {
         set object [dict get $sides object]
         set wanted {}
         foreach side {slow fast} {
-            set shortfall [expr {[dict exists $sides $side] ? -[dict get $sides $side] : 0}]
-            dict set wanted $side [expr {[dict get $own_before $endpoint $side] + $shortfall + $HOLD_MARGIN}]
+            set shortfall [expr {[dict exists $sides $side] ? [dict get $sides $side] : 0}]
+            dict set wanted $side [expr {[dict get $own_before $endpoint $side] + $shortfall + $ECO_HOLD_EXTRA}]
         }
         for {set count 0} {$count < 16} {incr count} {
             set short 0
-            foreach side {slow fast} {
-                if {[endpoint_slack $object min $side] < [dict get $wanted $side]} {
+            foreach side {slow fast} scene $pass_scenes {
+                if {[endpoint_slack $object min $scene] < [dict get $wanted $side]} {
                     set short 1
                 }
             }
             if {!$short} {
                 break
             }
-            if {[endpoint_slack $object max slow] < 20} {
+            if {[endpoint_slack $object max $setup_scenes] < 20} {
                 puts "eco: setup slack stops the delay before $endpoint"
                 break
             }
@@ -247,7 +253,7 @@ extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 if {$pass eq "func"} {
     report_stage_timing $stage_dir
 }
-report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes $pass_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/hold_after.rpt
-puts [format "eco: $pass after, setup SS %.1f ps, hold SS and FF %.1f ps" [worst_slack max slow] \
-          [expr {min([worst_slack min slow], [worst_slack min fast])}]]
+puts [format "eco: $pass after, setup SS %.1f ps, hold in both modes %.1f ps" [worst_slack max $setup_scenes] \
+          [worst_slack min $all_scenes]]

@@ -4,7 +4,7 @@ source flow/report_timing.tcl
 
 set stage_dir $FLOW_DIR/10_finish
 file mkdir $stage_dir
-set_propagated_clock [all_clocks]
+read_modes
 
 # ANTENNAS
 # The platform has neither antenna rules nor a diode cell, so there is

@@ -5,7 +5,7 @@ PLACED_NETLIST := $(FLOW_DIR)/6_place/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/6_place/$(TOP).def
 FLOW_DB = $(FLOW_DIR)/$(1)/$(TOP).odb
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/stage.py
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(SYNTH_SDC) THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(SYNTH_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
 STAGE = $(FLOW_ENV) python3 flow/stage.py
 OPENROAD ?= openroad
 
@@ -103,7 +103,7 @@ CTS_DB := $(call FLOW_DB,7_cts)
 
 cts: place
 	FLOW_INPUT_DB=$(call FLOW_DB,6_place) $(STAGE) 7_cts --dir $(FLOW_DIR)/7_cts \
-	    --inputs $(call FLOW_DB,6_place) $(SYNTH_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_settings.tcl \
+	    --inputs $(call FLOW_DB,6_place) $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_settings.tcl \
 	        flow/report_timing.tcl \
 	    --outputs $(CTS_DB) $(FLOW_DIR)/7_cts/$(TOP).def $(FLOW_DIR)/7_cts/$(TOP).v $(FLOW_DIR)/7_cts/timing.txt \
 	    -- $(LAYOUT) flow/cts.tcl
@@ -151,26 +151,27 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 
 global-route: cts
 	FLOW_INPUT_DB=$(call FLOW_DB,7_cts) $(STAGE) 8_grt --dir $(FLOW_DIR)/8_grt \
-	    --inputs $(call FLOW_DB,7_cts) $(SYNTH_SDC) $(ROUTE_COMMON) flow/global_route.tcl \
+	    --inputs $(call FLOW_DB,7_cts) $(SYNTH_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/global_route.tcl \
 	    --outputs $(call FLOW_DB,8_grt) \
 	    -- $(LAYOUT) flow/global_route.tcl
 
 route: global-route
 	FLOW_INPUT_DB=$(call FLOW_DB,8_grt) $(STAGE) 9_route --dir $(FLOW_DIR)/9_route \
-	    --inputs $(call FLOW_DB,8_grt) $(SYNTH_SDC) $(ROUTE_COMMON) flow/route.tcl \
+	    --inputs $(call FLOW_DB,8_grt) $(SYNTH_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/route.tcl \
 	    --outputs $(call FLOW_DB,9_route) \
 	    -- $(LAYOUT) flow/route.tcl
 
 finish: route
 	FLOW_INPUT_DB=$(call FLOW_DB,9_route) $(STAGE) 10_finish --dir $(FLOW_DIR)/10_finish \
-	    --inputs $(call FLOW_DB,9_route) $(SYNTH_SDC) $(ROUTE_COMMON) flow/finish.tcl \
+	    --inputs $(call FLOW_DB,9_route) $(SYNTH_SDC) $(SHIFT_SDC) $(ROUTE_COMMON) flow/finish.tcl \
 	    --outputs $(call FLOW_DB,10_finish) $(FINISH_DEF) \
 	    -- $(LAYOUT) flow/finish.tcl
 
 # ECO
-# Sign-off times the finished layout first, and the ECO mends what it
-# failed, one mode a pass. A failing verdict is the normal case here, so
-# only a configuration it cannot read (exit 2) stops the stage.
+# Sign-off times the finished layout first, and the ECO mends every end that
+# it found short of the hold margin, one mode a pass. A failing verdict is
+# possible here, so only a configuration it cannot read (exit 2) stops the
+# stage.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
 ECO_SIGNOFF_OUTPUTS := $(ECO_SIGNOFF_DIR)/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/parasitics/FF.spef \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(ECO_SIGNOFF_DIR)/timing/$(mode)/$(corner)/sta.tsv))
@@ -188,15 +189,14 @@ eco-func: eco-signoff
 	FLOW_INPUT_DB=$(call FLOW_DB,10_finish) ECO_PASS=func ECO_OUTPUT=11_eco_func \
 	ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	    $(STAGE) 11_eco_func --dir $(FLOW_DIR)/11_eco_func \
-	    --inputs $(call FLOW_DB,10_finish) $(ECO_SIGNOFF_OUTPUTS) $(SYNTH_SDC) $(ECO_COMMON) \
+	    --inputs $(call FLOW_DB,10_finish) $(ECO_SIGNOFF_OUTPUTS) $(SYNTH_SDC) $(SHIFT_SDC) $(ECO_COMMON) \
 	    --outputs $(call FLOW_DB,11_eco_func) \
 	    -- $(LAYOUT) flow/eco.tcl
 
-# The shift pass reads the shift constraints in place of the functional ones
 eco: eco-func
 	FLOW_INPUT_DB=$(call FLOW_DB,11_eco_func) ECO_PASS=shift ECO_OUTPUT=final ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	    $(FLOW_ENV) FUNC_SDC=$(SHIFT_SDC) python3 flow/stage.py 11_eco_shift --dir $(FLOW_DIR)/11_eco_shift \
-	    --inputs $(call FLOW_DB,11_eco_func) $(ECO_SIGNOFF_OUTPUTS) $(SHIFT_SDC) $(ECO_COMMON) \
+	    $(STAGE) 11_eco_shift --dir $(FLOW_DIR)/11_eco_shift \
+	    --inputs $(call FLOW_DB,11_eco_func) $(ECO_SIGNOFF_OUTPUTS) $(SYNTH_SDC) $(SHIFT_SDC) $(ECO_COMMON) \
 	    --outputs $(call FLOW_DB,final) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v \
 	    -- $(LAYOUT) flow/eco.tcl
 
@@ -316,3 +316,27 @@ handoff-bad: handoff
 	grep -q '^FAIL $(TOP)_tt.lib: not readable by OpenSTA' $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL $(TOP)_shift.sdc: Warning.*no_such_cell/D' not found" $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP).lef: [0-9]* obstructions reach outside the die outline$$' $(HANDOFF_BAD)/check.txt
+
+# FINAL TIMING
+# Each mode at each corner is timed in a session of its own, as sign-off
+# times them, from sign-off's extraction of the same final layout, and the
+# worst slacks are set beside sign-off's own figures.
+FINAL_TIMING_DIR := $(FLOW_DIR)/final-timing
+FINAL_TIMING_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: final-timing
+
+final-timing:
+	test -f $(FINAL_TIMING_SIGNOFF)/parasitics/SS.spef
+	test -f $(FINAL_TIMING_SIGNOFF)/report.json
+	rm -rf $(FINAL_TIMING_DIR) && mkdir -p $(FINAL_TIMING_DIR)
+	status=0; for mode in func shift; do for corner in slow typical fast; do \
+	    $(FLOW_ENV) FUNC_SDC=constraints/$$mode.sdc FLOW_CORNERS=$$corner TIMING_MODE=$$mode \
+	    FLOW_INPUT_DB=$(call FLOW_DB,final) TIMING_SPEF=$(FINAL_TIMING_SIGNOFF)/parasitics/SS.spef \
+	    TIMING_DIR=$(FINAL_TIMING_DIR) $(LAYOUT) flow/final_timing.tcl > $(FINAL_TIMING_DIR)/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(FINAL_TIMING_DIR)/*.log; exit 1; fi
+	! grep -l -E '^(\[?ERROR|Error:)' $(FINAL_TIMING_DIR)/*.log
+	python3 flow/timing_compare.py --flow $(FINAL_TIMING_DIR) --signoff $(FINAL_TIMING_SIGNOFF)/report.json \
+	    --out $(FINAL_TIMING_DIR)/compare.txt

@@ -5,18 +5,19 @@ source flow/report_timing.tcl
 set stage_dir $FLOW_DIR/8_grt
 file mkdir $stage_dir
 file delete $stage_dir/congestion_first.rpt $stage_dir/congestion.rpt
-set_propagated_clock [all_clocks]
+read_modes
 
 # LAYERS
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid. The clock
 # layers come with the clock tree's database. M2 holds the rails and most
 # pin access, so it gives up the largest share of its tracks, which keeps
-# detailed routing from crowding there. M6 keeps all of its tracks, because
-# over the capture macros it is the only horizontal layer left to signals,
-# the grid's M6 straps already take most of it, and the sample and replay
-# nets cross there.
+# detailed routing from crowding there. At 0.45 one M2 edge beside the TALLY
+# gate overflowed once the tree stage also repaired hold in mode shift, and
+# 0.40 routes it. M6 keeps all of its tracks, because over the capture
+# macros it is the only horizontal layer left to signals, the grid's M6
+# straps already take most of it, and the sample and replay nets cross there.
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M5 0.20
 set_global_routing_layer_adjustment M6 0.0
@@ -51,8 +52,9 @@ detailed_placement
 global_route -verbose -congestion_report_file $stage_dir/congestion_first.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Both corners are repaired together. Hold keeps 10 ps in hand for the step
-# from these estimates to extracted wires.
+# Both modes and both corners are repaired together. Hold aims past the
+# block's own margin by what the step from these estimates to sign-off's
+# extracted wires took in earlier runs.
 estimate_parasitics -global_routing
 
 # The timer gives a net under case analysis no slew, so the design repair
@@ -62,7 +64,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $GRT_HOLD_MARGIN
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 

@@ -9,17 +9,28 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # LIBRARIES
-define_corners {*}$CORNERS
-foreach corner $CORNERS {
+# A session may take its corners from the environment, such as the final
+# timing report, which loads one corner a session
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set CORNERS $::env(FLOW_CORNERS)
+}
+proc corner_libraries {corner} {
+    global CORNER_TAG VT_LIST PLATFORM_DIR MACRO_LIB_FILES
     set tag $CORNER_TAG($corner)
+    set files {}
     foreach vt $VT_LIST {
         foreach group [list INVBUF_${vt}_${tag}_nldm_220122.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                            AO_${vt}_${tag}_nldm_211120.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz \
                            SEQ_${vt}_${tag}_nldm_220123.lib] {
-            read_liberty -corner $corner $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_$group
+            lappend files $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_$group
         }
     }
-    foreach lib $MACRO_LIB_FILES {
+    concat $files $MACRO_LIB_FILES
+}
+
+define_corners {*}$CORNERS
+foreach corner $CORNERS {
+    foreach lib [corner_libraries $corner] {
         read_liberty -corner $corner $lib
     }
 }
@@ -77,4 +88,31 @@ proc write_stage {stage} {
     file mkdir $::FLOW_DIR/$stage
     write_db $::FLOW_DIR/$stage/$::TOP.odb
     write_def $::FLOW_DIR/$stage/$::TOP.def
+}
+
+# MODES
+# From the clock tree on, a stage times mode shift beside mode func. The
+# func scenes keep the corner names, and the shift scenes are defined before
+# the shift constraints are read, so that their port references come from the
+# shift clock's own arrivals.
+proc read_modes {} {
+    global FUNC_SDC CORNERS
+    set SHIFT_SDC $::env(SHIFT_SDC)
+    read_sdc -mode func $FUNC_SDC
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    foreach corner $CORNERS {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    read_sdc -mode shift $SHIFT_SDC
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+proc mode_scenes {mode} {
+    global CORNERS
+    if {$mode eq "func"} {
+        return $CORNERS
+    }
+    lmap corner $CORNERS { string cat shift_ $corner }
 }

@@ -5,17 +5,17 @@ source flow/route_markers.tcl
 
 set stage_dir $FLOW_DIR/9_route
 file mkdir $stage_dir
-set_propagated_clock [all_clocks]
+read_modes
 
 # ENTRY CHECK
 # The global routes and layers come with the database. Detailed routing
 # starts only from a route that nearly meets timing, with setup at SS within
-# 2% of the clk_smp period and hold at both corners within 10 ps.
+# 2% of the clk_smp period and hold in both modes at both corners within 10 ps.
 estimate_parasitics -global_routing
-set setup_slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes slow] {
+set setup_slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes {slow shift_slow}] {
     get_property $path slack
 }]]
-set hold_slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scenes {slow fast}] {
+set hold_slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scenes [lmap scene [sta::scenes] { $scene name }]] {
     get_property $path slack
 }]]
 puts [format "route: global route slack, setup SS %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
