@@ -35,7 +35,10 @@ def signoff_figures(report):
                 name = f"{check}_slack_{mode}_{corner}_ns"
                 if name not in found:
                     sys.exit(f"compare: sign-off report has no figure {name}")
-                figures[(mode, corner, check)] = found[name]["value"] * 1000.0
+                value = found[name]
+                if isinstance(value, dict):
+                    value = value["value"]
+                figures[(mode, corner, check)] = float(value) * 1000.0
     return figures
 
 
