@@ -3,25 +3,17 @@ source flow/load.tcl
 source flow/report_timing.tcl
 source flow/route_markers.tcl
 
-# Each pass mends the hold misses that sign-off found in one mode, with both
-# modes loaded, and writes the stage that make names
-set pass $::env(ECO_PASS)
-set stage_dir $FLOW_DIR/11_eco_$pass
+set stage_dir $FLOW_DIR/11_eco
 file mkdir $stage_dir
 read_modes
-set pass_scenes [mode_scenes $pass]
 set setup_scenes {slow shift_slow}
-set all_scenes [concat [mode_scenes func] [mode_scenes shift]]
+set side_scenes {slow {slow shift_slow} fast {fast shift_fast}}
+set all_scenes [concat {*}[dict values $side_scenes]]
 
 # PARASITICS
-# The first pass judges the finished layout by sign-off's own extraction,
-# one file for every corner. A later pass starts from wires that the pass
-# before it changed, so it extracts them itself.
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    read_spef $::env(ECO_SPEF_DIR)/SS.spef
-} else {
-    extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-}
+# The finished layout is judged by sign-off's own extraction, one file for
+# every corner
+read_spef $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 
 proc worst_slack {delay scenes} {
     set paths [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 10]
@@ -41,10 +33,10 @@ proc endpoint_slack {endpoint delay scenes} {
 
 set setup_before [worst_slack max $setup_scenes]
 set hold_before [worst_slack min $all_scenes]
-puts [format "eco: $pass before, setup SS %.1f ps, hold in both modes %.1f ps" $setup_before $hold_before]
+puts [format "eco: before, setup SS %.1f ps, hold in both modes %.1f ps" $setup_before $hold_before]
 report_checks -path_delay max -scenes $setup_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/setup_before.rpt
-report_checks -path_delay min -scenes $pass_scenes -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes $all_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/hold_before.rpt
 
 # SIGN-OFF HOLD MISSES
@@ -54,11 +46,12 @@ report_checks -path_delay min -scenes $pass_scenes -group_path_count 10 -endpoin
 # sign-off's. Each end that sign-off found short of the margin is therefore
 # mended by sign-off's own figure, through delay put in before it and
 # measured here. TT and FF keep the block's hold margin for the SoC, SS
-# keeps positive slack.
+# keeps positive slack. An end short in both modes takes the larger
+# shortfall once.
 set misses {}
-if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
+foreach mode {func shift} {
     foreach corner {SS TT FF} {
-        set table $::env(ECO_SIGNOFF_DIR)/timing/$pass/$corner/sta.tsv
+        set table $::env(ECO_SIGNOFF_DIR)/timing/$mode/$corner/sta.tsv
         if {![file exists $table]} {
             error "eco: sign-off left no timing table $table"
         }
@@ -84,7 +77,7 @@ if {[info exists ::env(ECO_SIGNOFF_DIR)]} {
         close $handle
     }
 }
-puts "eco: sign-off found [dict size $misses] ends of $pass short of the hold margin"
+puts "eco: sign-off found [dict size $misses] ends short of the hold margin"
 
 set own_before {}
 dict for {endpoint sides} $misses {
@@ -96,8 +89,8 @@ dict for {endpoint sides} $misses {
         error "eco: $endpoint from sign-off is not in the design"
     }
     dict set misses $endpoint object $object
-    foreach side {slow fast} scene $pass_scenes {
-        dict set own_before $endpoint $side [endpoint_slack $object min $scene]
+    dict for {side scenes} $side_scenes {
+        dict set own_before $endpoint $side [endpoint_slack $object min $scenes]
     }
 }
 
@@ -149,8 +142,8 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $misses] > 0 || $limit_m
         }
         for {set count 0} {$count < 16} {incr count} {
             set short 0
-            foreach side {slow fast} scene $pass_scenes {
-                if {[endpoint_slack $object min $scene] < [dict get $wanted $side]} {
+            dict for {side scenes} $side_scenes {
+                if {[endpoint_slack $object min $scenes] < [dict get $wanted $side]} {
                     set short 1
                 }
             }
@@ -242,18 +235,15 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $misses] > 0 || $limit_m
     check_placement -verbose -report_file_name $stage_dir/check_placement.rpt
 }
 
-set output $::env(ECO_OUTPUT)
-write_stage $output
-write_verilog $FLOW_DIR/$output/$TOP.v
+write_stage final
+write_verilog $FLOW_DIR/final/$TOP.v
 
 # TIMING
 # These figures come from the layout tool's own extraction, and sign-off
 # extracts the final layout again.
 extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-if {$pass eq "func"} {
-    report_stage_timing $stage_dir
-}
-report_checks -path_delay min -scenes $pass_scenes -group_path_count 10 -endpoint_path_count 1 \
+report_stage_timing $stage_dir
+report_checks -path_delay min -scenes $all_scenes -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded > $stage_dir/hold_after.rpt
-puts [format "eco: $pass after, setup SS %.1f ps, hold in both modes %.1f ps" [worst_slack max $setup_scenes] \
+puts [format "eco: after, setup SS %.1f ps, hold in both modes %.1f ps" [worst_slack max $setup_scenes] \
           [worst_slack min $all_scenes]]

@@ -147,7 +147,7 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: global-route route finish eco-signoff eco-func eco gds bumps routed-picture check-route-bad
+.PHONY: global-route route finish eco-signoff eco gds bumps routed-picture check-route-bad
 
 global-route: cts
 	FLOW_INPUT_DB=$(call FLOW_DB,7_cts) $(STAGE) 8_grt --dir $(FLOW_DIR)/8_grt \
@@ -169,7 +169,7 @@ finish: route
 
 # ECO
 # Sign-off times the finished layout first, and the ECO mends every end that
-# it found short of the hold margin, one mode a pass. A failing verdict is
+# it found short of the hold margin in either mode. A failing verdict is
 # possible here, so only a configuration it cannot read (exit 2) stops the
 # stage.
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
@@ -185,18 +185,10 @@ eco-signoff: finish
 	    -- bash -c '$(SIGNOFF) run signoff/solano_tme.toml --only slack -D layout=$(FLOW_DIR)/10_finish \
 	        --out $(ECO_SIGNOFF_DIR) -j $(THREADS); test $$? -le 1'
 
-eco-func: eco-signoff
-	FLOW_INPUT_DB=$(call FLOW_DB,10_finish) ECO_PASS=func ECO_OUTPUT=11_eco_func \
-	ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	    $(STAGE) 11_eco_func --dir $(FLOW_DIR)/11_eco_func \
+eco: eco-signoff
+	FLOW_INPUT_DB=$(call FLOW_DB,10_finish) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	    $(STAGE) 11_eco --dir $(FLOW_DIR)/11_eco \
 	    --inputs $(call FLOW_DB,10_finish) $(ECO_SIGNOFF_OUTPUTS) $(SYNTH_SDC) $(SHIFT_SDC) $(ECO_COMMON) \
-	    --outputs $(call FLOW_DB,11_eco_func) \
-	    -- $(LAYOUT) flow/eco.tcl
-
-eco: eco-func
-	FLOW_INPUT_DB=$(call FLOW_DB,11_eco_func) ECO_PASS=shift ECO_OUTPUT=final ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	    $(STAGE) 11_eco_shift --dir $(FLOW_DIR)/11_eco_shift \
-	    --inputs $(call FLOW_DB,11_eco_func) $(ECO_SIGNOFF_OUTPUTS) $(SYNTH_SDC) $(SHIFT_SDC) $(ECO_COMMON) \
 	    --outputs $(call FLOW_DB,final) $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v \
 	    -- $(LAYOUT) flow/eco.tcl
 
