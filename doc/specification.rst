@@ -673,6 +673,40 @@ delay of 0 the input path needs about 35 ps plus the register's hold time
 wire from the notch edge give most of it, and hold repair adds the rest.
 The scan ports carry no budget in mode ``func``, where ``scan_en`` is 0.
 
+Hold margin for the SoC
+-----------------------
+
+At the SoC the block is timed flat, with the SoC's own extraction, its wires
+over the block and its drivers at the clock ports, and hold inside the block
+then reads a few ps worse than in the block alone. The block keeps 10 ps of
+hold slack at FF in both modes for that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ps
+   * - SoC wires on M8 and M9 over the trunk legs on M6 and M7 add up to a
+       fifth to a leg's wire capacitance, whose wire delay at FF is at most
+       about 12 ps, and another leg may see none
+     - 3
+   * - the SoC's extraction and timer against ours, judged by the spread
+       between the flow's own timing and sign-off's on one layout and one
+       extraction (run 18)
+     - 3
+   * - in ``shift``, the SoC's tester clock reaches ``clk_smp`` and
+       ``clk_ring`` over different paths, and the difference of the two
+       arrivals falls on the ring crossing
+     - 4
+   * - margin
+     - 10
+
+A slower slew at a clock port shifts every sink behind it alike, which
+common-path pessimism removal cancels, so it needs no share except for the
+two ports in ``shift``. The margin holds for port paths too, whose hold
+counts from the mean clock arrival. The repair steps of the flow aim 2 ps
+past it, and the ECO mends any end that sign-off finds short of it.
+
 Clock gating
 ------------
 
@@ -850,9 +884,27 @@ About 7,950 of the 8,200 flops are on ``clk_smp``. Only the sequencer (about
 ungated, about 280 flops in all, so about 96% of the ``clk_smp`` flops sit
 behind a gate against a limit of 90%.
 
+Ring clock
+~~~~~~~~~~
+
 ``clk_ring`` has a small tree of its own from its pin on the south edge into
 RING, with no gate. In mode ``shift`` the tester drives the scan clock on both
-clock ports, and both trees carry it with every gate open.
+clock ports, and both trees carry it with every gate open. The two trees then
+meet at the ring crossing, where RING registers feed ``u_xing`` registers on
+the ``clk_smp`` side. The RING tree alone is two buffer levels, about 60 ps
+at SS and 38 ps at FF, against a ``clk_smp`` mean of about 278 ps and 170 ps,
+so a crossing path would lose some 215 ps at SS and 130 ps at FF of hold in
+shift. The ring crossing has no hold check in ``func``, so only shift sees it.
+
+A delay line of pad buffers at the ``clk_ring`` root therefore brings the
+mean ``clk_ring`` arrival to the mean ``clk_smp`` arrival. A pad (BUFx2 SLVT
+with its short wire) adds about 16 ps at SS and 9.7 ps at FF. Their ratio,
+1.66, is close to that of the gap, 1.59, so a line balanced at SS to within
+half a pad stays within about 5 ps at FF. That takes 13 pads. Nothing is lost
+in ``func``, where the ring port budgets count from the mean ``clk_ring``
+arrival and the crossings are bounded by ``set_max_delay`` without latency,
+and the longer ring insertion stays under the 350 ps of the ``clk_smp``
+budget.
 
 Scan
 ----
@@ -1092,6 +1144,9 @@ Targets
      - judged by
    * - ``clk_smp`` setup and hold
      - 1.111 ns at SS, hold also at FF
+     - sign-off timing
+   * - hold slack at FF, both modes
+     - 10 ps, for flat timing at the SoC
      - sign-off timing
    * - ``clk_ring`` setup and hold
      - 10 ns
