@@ -4,7 +4,8 @@ Solano-TME design review
 The plan of Solano-TME was reviewed before design work by reviewers who had
 only the requirements and the plan. Rows R1 to R10 come from that review.
 A second review of the plan worked through sweeps, read-out, resets and the
-ring, and its cases are rows S1 to S6. Each row gives the failing case, its
+ring, and its cases are rows S1 to S6. Row L1 was found by sign-off on the
+first routed layout. Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
 "planned" until a run of it is recorded, and the state names that run.
@@ -228,6 +229,19 @@ none), and the test or run that covers it. A covering test stays
        (``BUSY``, no effect), polls before and after the end (``PENDING``,
        ``DONE``, ``IDLE``), and frames of other nodes passing unchanged.
      - passes: bench run ring_protocol
+   * - L1
+     - In ``shift`` one tester clock drives both clock ports. The
+       ``clk_ring`` tree (about 60 ps at SS) clocked RING about 214 ps
+       before the ``u_xing`` registers that it feeds, so 42 crossing ends
+       missed hold by up to 132.5 ps and 9 ring outputs missed output hold
+       by 61 ps before the ECO of run 13.
+     - high
+     - A delay line of 13 pads at the ``clk_ring`` root brings its mean
+       arrival to that of ``clk_smp`` at SS and FF, and every stage from the
+       tree on repairs hold in both modes.
+     - Sign-off's slack check on the finished layout before the ECO, both
+       modes at SS, TT and FF.
+     - passes: run 17, every hold check met before the ECO (+5.9 ps at FF in ``shift``), and the ECO pads 4 ends for the SoC margin
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for
