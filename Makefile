@@ -24,8 +24,8 @@ ci:
 
 # SIGN-OFF
 # From a clean checkout through the ECO to the GDS, then the whole sign-off
-# run and the project's own checks of what sign-off does not measure, then
-# the flow's own final timing beside sign-off's. Every check runs even after
+# run and the project's own checks of what sign-off does not measure or
+# leaves to random cycles, then the flow's own final timing beside sign-off's. Every check runs even after
 # another fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -37,5 +37,6 @@ signoff: gds
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(call FLOW_DB,final) CLOCK_REPORT_DIR=$(FLOW_DIR)/clock-report-final || status=1; \
 	$(MAKE) check-floorplan sim-four-state || status=1; \
+	$(MAKE) equiv-offset || status=1; \
 	$(MAKE) final-timing FINAL_TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
