@@ -677,35 +677,39 @@ Hold margin for the SoC
 -----------------------
 
 At the SoC the block is timed flat, with the SoC's own extraction, its wires
-over the block and its drivers at the clock ports, and hold inside the block
-then reads a few ps worse than in the block alone. The block keeps 10 ps of
-hold slack at FF in both modes for that:
+along the block's edges and its drivers at the clock ports, and hold inside
+the block then reads a few ps worse than in the block alone. The block keeps
+10 ps of hold slack at FF in both modes for that:
 
 .. list-table::
    :header-rows: 1
 
    * - cause
      - ps
-   * - SoC wires on M8 and M9 over the trunk legs on M6 and M7 add up to a
-       fifth to a leg's wire capacitance, whose wire delay at FF is at most
-       about 12 ps, and another leg may see none
-     - 3
-   * - the SoC's extraction and timer against ours, judged by the spread
-       between the flow's own timing and sign-off's on one layout and one
-       extraction (run 18)
+   * - SoC wires along the block's edges couple into the block's nets
+       within a few um of the edge (the port paths, the ``clk_ring`` delay
+       line on the south edge). The SoC routes nothing over the block.
+     - 2
+   * - the SoC's extraction and timer against ours. On one layout the
+       router's extraction and sign-off's give the same worst hold at FF
+       within 0.1 ps, and so do the flow's timer and sign-off's (run 18),
+       but a different deck can differ more
      - 3
    * - in ``shift``, the SoC's tester clock reaches ``clk_smp`` and
        ``clk_ring`` over different paths, and the difference of the two
        arrivals falls on the ring crossing
      - 4
+   * - rounding
+     - 1
    * - margin
      - 10
 
-A slower slew at a clock port shifts every sink behind it alike, which
-common-path pessimism removal cancels, so it needs no share except for the
-two ports in ``shift``. The margin holds for port paths too, whose hold
-counts from the mean clock arrival. The repair steps of the flow aim 2 ps
-past it, and the ECO mends any end that sign-off finds short of it.
+A slower slew at a clock port shifts every sink behind the port alike,
+since each clock enters through one root buffer, and common-path pessimism
+removal cancels that, so it needs no share except for the two ports in
+``shift``. The margin holds for port paths too, whose hold counts from the
+mean clock arrival. The repair steps of the flow aim 2 ps past it, and the
+ECO mends any end that sign-off finds short of it.
 
 Clock gating
 ------------

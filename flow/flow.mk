@@ -312,7 +312,8 @@ handoff-bad: handoff
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off
 # times them, from sign-off's extraction of the same final layout, and the
-# worst slacks are set beside sign-off's own figures.
+# worst slacks are set beside sign-off's own figures. Each mode is also timed
+# at FF from the router's own extraction.
 FINAL_TIMING_DIR := $(FLOW_DIR)/final-timing
 FINAL_TIMING_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
@@ -326,7 +327,11 @@ final-timing:
 	    $(FLOW_ENV) FUNC_SDC=constraints/$$mode.sdc FLOW_CORNERS=$$corner TIMING_MODE=$$mode \
 	    FLOW_INPUT_DB=$(call FLOW_DB,final) TIMING_SPEF=$(FINAL_TIMING_SIGNOFF)/parasitics/SS.spef \
 	    TIMING_DIR=$(FINAL_TIMING_DIR) $(LAYOUT) flow/final_timing.tcl > $(FINAL_TIMING_DIR)/$$mode.$$corner.log 2>&1 & \
-	done; done; \
+	done; \
+	    $(FLOW_ENV) FUNC_SDC=constraints/$$mode.sdc FLOW_CORNERS=fast TIMING_MODE=$$mode \
+	    FLOW_INPUT_DB=$(call FLOW_DB,final) TIMING_SPEF=own \
+	    TIMING_DIR=$(FINAL_TIMING_DIR) $(LAYOUT) flow/final_timing.tcl > $(FINAL_TIMING_DIR)/$$mode.own.log 2>&1 & \
+	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -5 $(FINAL_TIMING_DIR)/*.log; exit 1; fi
 	! grep -l -E '^(\[?ERROR|Error:)' $(FINAL_TIMING_DIR)/*.log

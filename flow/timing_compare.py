@@ -62,6 +62,21 @@ def main():
         lines.append(f"{key[0]:6} {key[1]:6} {key[2]:6} {slack:9.1f} {signoff[key]:12.1f} {difference:8.1f}  "
                      f"{endpoint}{mark}")
     lines.append(f"compare: {over} of {len(flow)} figures differ by more than {args.limit:g} ps (marked *)")
+
+    # The same layout at FF from the router's own extraction
+    lines.append("")
+    lines.append(f"{'mode':6} {'check':6} {'own extraction ps':>18} {'sign-off ps':>12} {'diff ps':>8}")
+    for mode in MODES:
+        path = Path(args.flow) / f"{mode}_FF_own.txt"
+        if not path.is_file():
+            sys.exit(f"compare: {path} is missing")
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 5 or fields[:2] != [mode, "FF_own"] or fields[2] not in ("setup", "hold"):
+                sys.exit(f"compare: cannot read '{line}' in {path}")
+            key = (mode, "FF", fields[2])
+            slack = float(fields[3])
+            lines.append(f"{mode:6} {fields[2]:6} {slack:18.1f} {signoff[key]:12.1f} {slack - signoff[key]:8.1f}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
