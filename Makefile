@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*
