@@ -68,22 +68,22 @@ threads, and the single-pass ECO at commit 5d2f950. The finished layout met
 hold in both modes by the flow's own extracted timing, and sign-off's slack
 check passed on it before the ECO.
 
-==============================  =================  =================
-Figure                          Run 13             Run 17
-==============================  =================  =================
-Ring delay pads                 none               13
-Hold buffers, tree stage        425 (func, 5 ps)   1,459 (both, 12 ps)
-Hold buffers, global route      1,383 (10 ps)      657 (12 ps)
-Global route overflow           0                  0 (M2 at 0.40)
-Router violations               0                  0
-Flow, finished: hold FF func    +11.4 ps           +14.4 ps
-Flow, finished: hold FF shift   not timed          +8.2 ps
-Sign-off before ECO: setup SS   +60.2 ps           +58.3 ps
-Sign-off before ECO: hold func  +3.7 ps (FF)       +6.0 ps (FF)
-Sign-off before ECO: hold shift -132.5 ps (SS)     +5.9 ps (FF)
-ECO ends mended                 51                 4 (short of 10 ps)
-ECO buffers / nets rerouted     486 / 742          4 / 8
-==============================  =================  =================
+==================================  =================  ====================
+Figure                              Run 13             Run 17
+==================================  =================  ====================
+Ring delay pads                     none               13
+Hold buffers, tree stage            425 (func, 5 ps)   1,459 (both, 12 ps)
+Hold buffers, global route          1,383 (10 ps)      657 (12 ps)
+Global route overflow               0                  0 (M2 at 0.40)
+Router violations                   0                  0
+Flow, finished: hold FF func        +11.4 ps           +14.4 ps
+Flow, finished: hold FF shift       not timed          +8.2 ps
+Sign-off before ECO: setup SS       +60.2 ps           +58.3 ps
+Sign-off before ECO: hold func      +3.7 ps (FF)       +6.0 ps (FF)
+Sign-off before ECO: hold shift     -132.5 ps (SS)     +5.9 ps (FF)
+ECO ends mended                     51                 4 (short of 10 ps)
+ECO buffers / nets rerouted         486 / 742          4 / 8
+==================================  =================  ====================
 
 All hold buffers together fell from 2,294 to 2,120, with the margin for the
 SoC now kept. The four ends that the ECO padded are scan inputs of LANE0

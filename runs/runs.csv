@@ -13,3 +13,7 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 12-route-trials,54047,final (scratch tree),0.029,0.000,0.007,0,0,9260,,,12-route-trials.rst
 13-routed,54047,final,0.060,0.000,0.006,0,0,8918,51.8,400,13-routed.rst
 14-clean-signoff,54047,final (empty build),0.060,0.000,0.006,0,0,8918,51.8,4200,14-clean-signoff.rst
+15-offset-equivalence,54047,proof of the offset units (netlist of run 14),,,,,,,,32,15-offset-equivalence.rst
+16-control-mutants,54047,proofs of the surviving mutants (RTL),,,,,,,,,16-control-mutants.rst
+17-shift-hold,54047,final,0.058,0.000,0.010,0,0,8888,51.7,480,17-shift-hold.rst
+18-closure-signoff,54047,final (empty build),0.058,0.000,0.010,0,0,8888,51.7,5164,18-closure-signoff.rst
