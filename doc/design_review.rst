@@ -33,7 +33,7 @@ none), and the test or run that covers it. A covering test stays
      - Clock script on the first clock-tree database, insertion and skew
        per region with the enable flops counted as sinks. Gating setup and
        hold in sign-off timing at SS and FF.
-     - passes: run 13, clock figures on the routed database (skew of each region, enable flops counted, at most 38.1 ps at SS and 20.5 ps at FF) and sign-off's gating checks at SS, TT and FF
+     - passes: run 18, clock figures on the routed database (skew of each region, enable flops counted, at most 36.8 ps at SS and 20.0 ps at FF) and sign-off's gating checks at SS, TT and FF
    * - R2
      - Any state is reached in two steps, so path metrics spread by up to
        twice the largest branch metric and candidates differ by up to three
@@ -98,7 +98,7 @@ none), and the test or run that covers it. A covering test stays
        No sweep starts before the clear ends.
      - Gate-level runs of the testbench from all-ones and random starts,
        the first sweep's tallies checked against the model.
-     - passes: run 13, sign-off's gate-level runs of every bench run on the synthesized and final netlists from three random starts and from all ones
+     - passes: run 18, sign-off's gate-level runs of every bench run on the synthesized and final netlists from three random starts and from all ones
    * - R7
      - A plain LVT tree over a block of about 52,000 ASAP7 cells takes
        about 300 ps. A regional gate (40 to 50 ps) and a local gate (40 to
@@ -114,7 +114,7 @@ none), and the test or run that covers it. A covering test stays
        delayed by about one gate.
      - Trial tree after the first placement, measuring the farthest LANE0
        and LANE2 sinks and the skew of each region at SS.
-     - missed at the trial tree of run 10 (419 and 431 ps at the far LANE0 and LANE2 sinks); the tree of run 11 met it (310 ps), and the routed database of run 13 reads 303.2 ps at SS
+     - missed at the trial tree of run 10 (419 and 431 ps at the far LANE0 and LANE2 sinks); the tree of run 11 met it (310 ps), and the routed database of run 18 reads 302.2 ps at SS
    * - R8
      - On ASAP7 the registers on port paths must lie within 5% of the
        period (55.6 ps) of their mean. Sample registers at 280 ps and
@@ -124,7 +124,7 @@ none), and the test or run that covers it. A covering test stays
      - The ``clk_smp`` port registers are clocked from leaves balanced to
        one target, within 25 ps either side.
      - ``port_skew_ns`` from sign-off timing at SS and FF.
-     - passes: run 13, port registers within 18.7 ps of each other at SS (15.4 ps from the mean at most), and sign-off's clocks check (port registers near their mean) at every corner
+     - passes: run 18, port registers within 17.1 ps of each other at SS (13.8 ps from the mean at most), and sign-off's clocks check (port registers near their mean) at every corner
    * - R9
      - The four 256x64 macros draw 12 mW in the 4,200 um2 of CAP
        (2.9 W/mm2). A drop of 2.7% at 1.6 W/mm2 with bumps 50 um apart
@@ -137,7 +137,7 @@ none), and the test or run that covers it. A covering test stays
        level.
      - Sign-off IR check with the bump sites as feed points,
        ``ir_drop_pct`` on each rail.
-     - passes: run 13, sign-off's IR check with the bump map reads 0.91% on VDD and 1.73% on VSS
+     - passes: run 18, sign-off's IR check with the bump map reads 0.91% on VDD and 1.73% on VSS
    * - R10
      - The limits plan ``cells = 100000``, twice the requirement, so the
        size check accepts up to 150,000 synthesized cells against about
@@ -241,7 +241,7 @@ none), and the test or run that covers it. A covering test stays
        tree on repairs hold in both modes.
      - Sign-off's slack check on the finished layout before the ECO, both
        modes at SS, TT and FF.
-     - passes: run 17, every hold check met before the ECO (+5.9 ps at FF in ``shift``), and the ECO pads 4 ends for the SoC margin
+     - passes: runs 17 and 18, every hold check met before the ECO (+5.9 ps at FF in ``shift``), and the ECO pads 4 ends for the SoC margin
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for

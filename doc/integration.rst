@@ -8,7 +8,7 @@ and the front end takes the notch, the northeast quarter of 131.22 x
 southwest corner. Samples enter at the notch's inner corner, the register
 ring and its clock on the south edge, and the status flags and scan ports on
 the west edge. The figures below that are marked as measured come from the
-routed block of run 13 (run records in ``runs/``). The others are budgets.
+routed block of run 18 (run records in ``runs/``). The others are budgets.
 
 Pins and the notch
 ------------------
@@ -67,10 +67,27 @@ uncertainty on both.
 Inside the block, ``clk_smp`` runs from its pin at the inner corner through
 a trunk to one gate per region. The budget is 350 ps of insertion at SS to
 every sink, with 80 ps of skew. The port registers of ``clk_smp`` are
-balanced to within 25 ps of one target. On the routed block (run 13) the
-largest insertion was 303.2 ps at SS and 180.5 ps at FF, the largest skew
-within a region 38.1 ps at SS, and the port registers lay within 18.7 ps of
-each other at SS (measured).
+balanced to within 25 ps of one target. On the routed block (run 18) the
+largest insertion was 302.2 ps at SS and 180.3 ps at FF, the largest skew
+36.8 ps at SS and 20.0 ps at FF, and the 68 port registers lay within
+17.1 ps of each other at SS around a mean of 276.1 ps (measured).
+
+``clk_ring`` runs from its pin on the south edge through a delay line of 13
+buffers into a small tree in RING. The delay line brings the mean
+``clk_ring`` arrival to that of ``clk_smp`` at SS and FF, because in mode
+``shift`` the tester's clock drives both ports and the ring registers feed
+``clk_smp`` registers across the ring crossing. The SoC must therefore bring
+its scan clock to the two clock ports within 4 ps of each other, the share
+of the hold margin below that is left to it.
+
+Hold margin
+~~~~~~~~~~~
+
+In flat timing at the SoC, hold inside the block reads a few ps worse than
+in the block alone. The block keeps 10 ps of hold slack at FF in both modes
+for that, derived in the Solano-TME specification, section Hold margin for
+the SoC. It holds for port paths too. Measured on run 18, the worst hold
+slack at FF is +10.5 ps in both modes, at TT +19.0 ps and at SS +31.4 ps.
 
 Port timing
 -----------
@@ -174,7 +191,7 @@ measured from the feed points, with 3.0 mW for each 256x64 memory and
 1.8 mW for each 256x32 memory. The block is one level and uses the whole 3%
 itself, so the SoC's drop up to the bumps is outside it. With the bump map
 of ``signoff/solano_tme.bumps.toml`` the routed block dropped 0.91% on VDD
-and 1.73% on VSS (measured, run 13), at 30.6 mW for the workload at TT. Both
+and 1.73% on VSS (measured, run 18), at 30.6 mW for the workload at TT. Both
 figures rest on the memories' typical views and are estimates. A different
 bump map from the SoC needs the drop measured again.
 
