@@ -5,7 +5,8 @@ The sign-off equivalence check of run 14 left 38 of its 27,157 compare points
 to random simulation: registers ``mix_a`` and ``mix_b`` of ``u_offset`` in the
 three lanes, which hold the cross-track products (``weight_held`` times the
 selected symbol, shifted right by 6). We cut each lane's offset unit out of
-the final netlist of run 14 at commit 53bac91 and proved it against module
+the final netlist of run 14 (built at commit 3e67fe7; the proof ran at
+commit 53bac91) and proved it against module
 ``offset_inject`` of the frozen RTL, register by register. All three lanes are
 equivalent, so the 38 points now rest on a proof.
 
@@ -107,4 +108,6 @@ What it does not prove
 - Shift mode is not covered. The scan data pins from outside the unit and
   the scan enable are tied low.
 - Sign-off's own report of run 14 still counts the 38 points as resting on
-  random cycles. Its check was not rerun.
+  random cycles. Its check was not rerun here. In run 18 it again left them
+  to random cycles, and ``make equiv-offset`` proved the three units of that
+  run's final netlist as part of ``make signoff``.
