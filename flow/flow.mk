@@ -233,25 +233,39 @@ check-route-bad: route
 	grep -q "route: 2 markers, and 3 between ports and the notch" $(FLOW_DIR)/9_route/check_route_bad.log
 
 # HAND-OFF
-# The views come from the final database. Each timing model is written in a
-# session with its corner alone, from a copy of the functional constraints
-# without the port drivers, since OpenROAD's model writer counts a driver's
-# delay into every arc. A missed clock target is written into the trunk plan,
-# and only a figure that cannot be computed (exit 2) stops the hand-off.
+# The views come from the final database. Each layout session loads one
+# corner, since with several loaded a model writer takes the slow
+# clock-to-output at every corner. The two mode sessions write the SDC views
+# from the project's constraints. Each mode's SDC view is then cut to its
+# port constraints (flow/handoff.py boundary), without the port drivers,
+# since OpenROAD's model writer counts a driver's delay into every arc; the
+# model sessions write a timing model of their mode and corner from that
+# copy, and note the flat slack through each port for the check. A missed
+# clock target is written into the trunk plan, and only a figure that cannot
+# be computed (exit 2) stops the hand-off.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DB := $(call FLOW_DB,final)
-HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
 HANDOFF_INPUTS := $(HANDOFF_DB) flow/config.tcl flow/stage.py flow/handoff.tcl
-HANDOFF_LIBERTY := $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_CORNER_ss := slow
+HANDOFF_CORNER_tt := typical
+HANDOFF_CORNER_ff := fast
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_SPEF := $(TOP)_ss.spef $(TOP)_ff.spef
 HANDOFF_CONSTRAINTS := $(TOP)_func.sdc $(TOP)_shift.sdc
-HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef $(HANDOFF_LIBERTY) \
-	$(HANDOFF_CONSTRAINTS) trunk.txt
+HANDOFF_VIEWS := $(TOP).gds $(TOP).lef $(TOP).v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_CONSTRAINTS) trunk.txt
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(TOP)_$(mode)_$(corner).lib,$(HANDOFF_WORK)/$(mode)_model.sdc,$(HANDOFF_WORK)/$(mode)_$(corner)/ports.txt))
 STA ?= sta
 HANDOFF_CHECK = python3 flow/handoff.py check --views $(HANDOFF_VIEWS) --liberty $(HANDOFF_LIBERTY) \
-	--constraints $(HANDOFF_CONSTRAINTS) --abstract $(TOP).lef --netlist $(TOP).v --def $(FINAL_DEF) \
-	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-libs $(SS_LIBS) $(MACRO_LIBS) \
-	--sta $(STA) --openroad $(OPENROAD)
+	--constraints $(HANDOFF_CONSTRAINTS) --abstract $(TOP).lef --netlist $(TOP).v --gds $(TOP).gds \
+	--spef $(HANDOFF_SPEF) --models $(HANDOFF_MODELS) --def $(FINAL_DEF) \
+	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	--tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --cell-libs $(SS_LIBS) $(MACRO_LIBS) \
+	--sta $(STA) --openroad $(OPENROAD) --python $(GDS_PYTHON)
 
 # One layout session: its name, corner, the constraints it reads, and the
 # files it writes as VARIABLE=PATH
@@ -262,52 +276,72 @@ define handoff_session
 	    -- $(LAYOUT) flow/handoff.tcl
 endef
 
+# The model session of a mode and corner; the functional SS and FF sessions
+# also write the SPEF views, and the functional SS session the raw abstract.
+handoff_extra_func_ss := HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_LEF=$(HANDOFF_WORK)/func_ss/abstract.lef
+handoff_extra_func_ff := HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_ff.spef
+define handoff_model
+	$(call handoff_session,$(1)_$(2),$(HANDOFF_CORNER_$(2)),$(HANDOFF_WORK)/$(1)_flat.sdc,\
+	    $(or $(handoff_extra_$(1)_$(2)),HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)_$(2)/$(TOP).spef) \
+	    HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib HANDOFF_PORTS=$(HANDOFF_WORK)/$(1)_$(2)/ports.txt)
+
+endef
+
+define handoff_boundary
+	python3 flow/handoff.py boundary --sdc $(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+	    --model-sdc $(HANDOFF_WORK)/$(1)_model.sdc --flat-sdc $(HANDOFF_WORK)/$(1)_flat.sdc
+
+endef
+
 .PHONY: handoff handoff-bad
 
 handoff: gds
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).lef trunk.txt)
-	sed '/^set_driving_cell/d' $(SYNTH_SDC) > $(HANDOFF_MODEL_SDC)
-	! grep -q set_driving_cell $(HANDOFF_MODEL_SDC)
-	$(call handoff_session,ss,slow,$(HANDOFF_MODEL_SDC),HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef \
-	    HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_ss.lib HANDOFF_LEF=$(HANDOFF_WORK)/ss/abstract.lef)
-	$(call handoff_session,tt,typical,$(HANDOFF_MODEL_SDC),HANDOFF_SPEF=$(HANDOFF_WORK)/tt/$(TOP)_tt.spef \
-	    HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_tt.lib)
-	$(call handoff_session,ff,fast,$(HANDOFF_MODEL_SDC),HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_ff.spef \
-	    HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_ff.lib)
 	$(call handoff_session,func,slow,$(SYNTH_SDC),HANDOFF_SPEF=$(HANDOFF_WORK)/func/$(TOP).spef \
 	    HANDOFF_MODE_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc)
 	$(call handoff_session,shift,slow,$(SHIFT_SDC),HANDOFF_SPEF=$(HANDOFF_WORK)/shift/$(TOP).spef \
 	    HANDOFF_MODE_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc)
-	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/ss/abstract.lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/$(TOP).lef
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_boundary,$(mode)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
+	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/func_ss/abstract.lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/$(TOP).lef
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
 	$(MAKE) clock-measure CLOCK_DB=$(HANDOFF_DB) CLOCK_REPORT_DIR=$(HANDOFF_WORK)/clock-report
 	$(CLOCK_JUDGE) $(HANDOFF_WORK)/clock-report --targets $(CLOCK_TARGETS); test $$? -le 1
 	python3 flow/handoff.py trunk --report $(HANDOFF_WORK)/clock-report/clock_report.json \
-	    --plan $(FLOW_DIR)/2_floorplan/plan.json --def $(FINAL_DEF) --out $(HANDOFF_DIR)/trunk.txt
+	    --plan $(FLOW_DIR)/2_floorplan/plan.json --def $(FINAL_DEF) --out $(HANDOFF_DIR)/trunk.txt \
+	    --table $(HANDOFF_WORK)/trunk_table.rst
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.txt
 
-# A copy of the views with five faults must fail the check on each of them:
+# A copy of the views with eight faults must fail the check on each of them:
 # an empty trunk plan, a missing SPEF, a Liberty file cut short, shift
-# constraints that name a pin the netlist lacks, and the abstract as written,
-# whose obstructions cover the notch.
+# constraints that name a pin the netlist lacks, the abstract as written,
+# whose obstructions cover the notch, with one pin renamed, a fast model that
+# is the slow one renamed, as a session with both corners loaded would write
+# it, and a GDS with one pin label renamed.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
 handoff-bad: handoff
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	for view in $(filter-out trunk.txt $(TOP)_ff.spef $(TOP)_tt.lib $(TOP)_shift.sdc $(TOP).lef,$(HANDOFF_VIEWS)); do \
+	for view in $(filter-out $(HANDOFF_BAD_COPIED),$(HANDOFF_VIEWS)); do \
 	    ln -s $$(realpath $(HANDOFF_DIR)/$$view) $(HANDOFF_BAD)/$$view; done
 	touch $(HANDOFF_BAD)/trunk.txt
-	head -c 100000 $(HANDOFF_DIR)/$(TOP)_tt.lib > $(HANDOFF_BAD)/$(TOP)_tt.lib
+	head -c 100000 $(HANDOFF_DIR)/$(TOP)_func_tt.lib > $(HANDOFF_BAD)/$(TOP)_func_tt.lib
+	sed 's/^library ($(TOP)_func_ss)/library ($(TOP)_func_ff)/' $(HANDOFF_DIR)/$(TOP)_func_ss.lib > $(HANDOFF_BAD)/$(TOP)_func_ff.lib
 	cp $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_BAD)/$(TOP)_shift.sdc
 	echo 'set_false_path -to [get_pins no_such_cell/D]' >> $(HANDOFF_BAD)/$(TOP)_shift.sdc
-	cp $(HANDOFF_WORK)/ss/abstract.lef $(HANDOFF_BAD)/$(TOP).lef
+	sed 's/\bclk_ring\b/clk_ringx/' $(HANDOFF_WORK)/func_ss/abstract.lef > $(HANDOFF_BAD)/$(TOP).lef
+	$(GDS_PYTHON) tests/cases/rename_gds_label.py $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_BAD)/$(TOP).gds clk_smp clk_smq
 	$(HANDOFF_CHECK) --dir $(HANDOFF_BAD) --work $(HANDOFF_BAD)/check --report $(HANDOFF_BAD)/check.txt; test $$? -eq 1
 	grep -q '^FAIL trunk.txt: empty$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP)_ff.spef: missing$$' $(HANDOFF_BAD)/check.txt
-	grep -q '^FAIL $(TOP)_tt.lib: not readable by OpenSTA' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP)_func_tt.lib: not readable by OpenSTA' $(HANDOFF_BAD)/check.txt
 	grep -q "^FAIL $(TOP)_shift.sdc: Warning.*no_such_cell/D' not found" $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP).lef: [0-9]* obstructions reach outside the die outline$$' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP).lef against $(TOP).v: clk_ring is in the netlist only$$' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP)_func_ff.lib: .* hold reads .* in the model against .* flat$$' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP).gds on an empty top: clk_smp has no label of its name' $(HANDOFF_BAD)/check.txt
 
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off

@@ -36,9 +36,20 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# PORT SLACKS
+# The worst setup and hold slack through each port, in flat timing of the
+# netlist with its SPEF, for the check of the models at their boundary.
+if {[info exists ::env(HANDOFF_PORTS)]} {
+    set out [open $::env(HANDOFF_PORTS) w]
+    foreach port [concat [all_inputs] [all_outputs]] {
+        puts $out "port [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+    }
+    close $out
+}
+
 # VIEWS
 if {[info exists ::env(HANDOFF_LIB)]} {
-    write_timing_model -library_name ${TOP}_[string tolower $tag] $::env(HANDOFF_LIB)
+    write_timing_model -library_name [file rootname [file tail $::env(HANDOFF_LIB)]] $::env(HANDOFF_LIB)
 }
 if {[info exists ::env(HANDOFF_MODE_SDC)]} {
     write_sdc $::env(HANDOFF_MODE_SDC)
