@@ -5,7 +5,8 @@ The plan of Solano-TME was reviewed before design work by reviewers who had
 only the requirements and the plan. Rows R1 to R10 come from that review.
 A second review of the plan worked through sweeps, read-out, resets and the
 ring, and its cases are rows S1 to S6. Row L1 was found by sign-off on the
-first routed layout. Each row gives the failing case, its
+first routed layout, and row H1 by the read-back of the hand-off views of
+the release run. Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
 "planned" until a run of it is recorded, and the state names that run.
@@ -33,7 +34,7 @@ none), and the test or run that covers it. A covering test stays
      - Clock script on the first clock-tree database, insertion and skew
        per region with the enable flops counted as sinks. Gating setup and
        hold in sign-off timing at SS and FF.
-     - passes: run 18, clock figures on the routed database (skew of each region, enable flops counted, at most 36.8 ps at SS and 20.0 ps at FF) and sign-off's gating checks at SS, TT and FF
+     - passes: run 19 (the release run), clock figures on the routed database (skew of each region, enable flops counted, at most 36.8 ps at SS and 20.0 ps at FF) and sign-off's gating checks at SS, TT and FF
    * - R2
      - Any state is reached in two steps, so path metrics spread by up to
        twice the largest branch metric and candidates differ by up to three
@@ -98,7 +99,7 @@ none), and the test or run that covers it. A covering test stays
        No sweep starts before the clear ends.
      - Gate-level runs of the testbench from all-ones and random starts,
        the first sweep's tallies checked against the model.
-     - passes: run 18, sign-off's gate-level runs of every bench run on the synthesized and final netlists from three random starts and from all ones
+     - passes: run 19 (the release run), sign-off's gate-level runs of every bench run on the synthesized and final netlists from three random starts and from all ones
    * - R7
      - A plain LVT tree over a block of about 52,000 ASAP7 cells takes
        about 300 ps. A regional gate (40 to 50 ps) and a local gate (40 to
@@ -114,7 +115,7 @@ none), and the test or run that covers it. A covering test stays
        delayed by about one gate.
      - Trial tree after the first placement, measuring the farthest LANE0
        and LANE2 sinks and the skew of each region at SS.
-     - missed at the trial tree of run 10 (419 and 431 ps at the far LANE0 and LANE2 sinks); the tree of run 11 met it (310 ps), and the routed database of run 18 reads 302.2 ps at SS
+     - missed at the trial tree of run 10 (419 and 431 ps at the far LANE0 and LANE2 sinks); the tree of run 11 met it (310 ps), and the routed database of run 19 (the release run) reads 302.2 ps at SS
    * - R8
      - On ASAP7 the registers on port paths must lie within 5% of the
        period (55.6 ps) of their mean. Sample registers at 280 ps and
@@ -124,7 +125,7 @@ none), and the test or run that covers it. A covering test stays
      - The ``clk_smp`` port registers are clocked from leaves balanced to
        one target, within 25 ps either side.
      - ``port_skew_ns`` from sign-off timing at SS and FF.
-     - passes: run 18, port registers within 17.1 ps of each other at SS (13.8 ps from the mean at most), and sign-off's clocks check (port registers near their mean) at every corner
+     - passes: run 19 (the release run), port registers within 17.1 ps of each other at SS (13.8 ps from the mean at most), and sign-off's clocks check (port registers near their mean) at every corner
    * - R9
      - The four 256x64 macros draw 12 mW in the 4,200 um2 of CAP
        (2.9 W/mm2). A drop of 2.7% at 1.6 W/mm2 with bumps 50 um apart
@@ -137,7 +138,7 @@ none), and the test or run that covers it. A covering test stays
        level.
      - Sign-off IR check with the bump sites as feed points,
        ``ir_drop_pct`` on each rail.
-     - passes: run 18, sign-off's IR check with the bump map reads 0.91% on VDD and 1.73% on VSS
+     - passes: run 19 (the release run), sign-off's IR check with the bump map reads 0.91% on VDD and 1.73% on VSS
    * - R10
      - The limits plan ``cells = 100000``, twice the requirement, so the
        size check accepts up to 150,000 synthesized cells against about
@@ -242,6 +243,19 @@ none), and the test or run that covers it. A covering test stays
      - Sign-off's slack check on the finished layout before the ECO, both
        modes at SS, TT and FF.
      - passes: runs 17 and 18, every hold check met before the ECO (+5.9 ps at FF in ``shift``), and the ECO pads 4 ends for the SoC margin
+   * - H1
+     - The reset inputs' 1 ns bound counts without clock latency. A timing
+       model's arc counts from its clock pin, so a SoC that times the block
+       by its models reads the reset setup 140 to 255 ps better than flat
+       timing does, and could pass a reset path that is too slow.
+     - medium
+     - None in the block, since Liberty cannot hold a bound without clock
+       latency. The Solano-TME integration notes, section Port timing, tell
+       the SoC to keep the reset bound from flat timing of the netlist.
+     - The hand-off check times each model in a wrapper against flat
+       timing and lists the reset inputs apart with both figures.
+     - open: run 19 lists them (SS: 1,040.8 against 786.1 ps on
+       ``rst_ring_n``, 1,173.6 against 942.0 ps on ``rst_smp_n``)
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for

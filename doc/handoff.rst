@@ -5,8 +5,12 @@ The SoC takes the routed block as a set of views, which ``make handoff``
 writes into ``build/handoff/`` from the final database of the layout flow
 (``build/flow/final``). The target builds that database first through
 ``make gds``, and every view is written again whenever the database
-changes. ``make handoff-bad`` shows that the closing check of the views
-fails on faulty copies.
+changes. It ends with a check that reads each view back as the SoC would,
+and ``make handoff-bad`` shows that this check fails on faulty copies.
+
+The views of release 1.0 come from the database of run 19, the release run
+(its record is in ``runs/``), made in a clean clone of commit ec06496. The
+figures below come from that run unless another is named.
 
 Views
 -----
@@ -31,8 +35,13 @@ Views
    * - ``solano_tme_ss.spef``, ``solano_tme_ff.spef``
      - parasitics of the routed block
      - extraction with the platform's rules after its RC setup
-   * - ``solano_tme_ss.lib``, ``solano_tme_tt.lib``, ``solano_tme_ff.lib``
+   * - ``solano_tme_func_ss.lib``, ``solano_tme_func_tt.lib``,
+       ``solano_tme_func_ff.lib``
      - timing model of the block in mode ``func``
+     - the timer's model writer, one corner a session
+   * - ``solano_tme_shift_ss.lib``, ``solano_tme_shift_tt.lib``,
+       ``solano_tme_shift_ff.lib``
+     - timing model of the block in mode ``shift``
      - the timer's model writer, one corner a session
    * - ``solano_tme_func.sdc``, ``solano_tme_shift.sdc``
      - the constraints of each mode
@@ -46,23 +55,31 @@ Views
 How they are made
 -----------------
 
-``flow/handoff.tcl`` runs five layout sessions (SS, TT and FF models, then
-the two modes at SS). Each loads one corner only, extracts the routed
-database, writes the SPEF and reads it back into the timer before the
-constraints are read.
+``flow/handoff.tcl`` runs eight layout sessions, each with one corner
+loaded. Each extracts the routed database, writes the SPEF and reads it
+back into the timer before the constraints are read.
 
-- With several corners loaded, a model writer takes the slow clock-to-output
-  at every corner, so each model has a session of its own.
-- The models read a run-time copy of the functional constraints without the
-  ``set_driving_cell`` line (``build/handoff/work/func_model.sdc``). Our
-  layout tool gives the same SS model with and without that line, byte for
-  byte, but OpenROAD's writer counts the driver into every arc (see below),
-  and the views must not depend on which tool writes them. The mode SDC views
-  keep the driver.
-- The platform has one set of extraction rules, so the SS and FF SPEF carry
-  the same wiring. They differ on 274 of 2.8 million lines, in the sixth
-  digit of a few capacitances and resistances. The corners differ through
-  their Liberty.
+- The two mode sessions (SS) read the project's constraints of ``func`` and
+  ``shift`` and write the mode SDC views. The mean-arrival helper of those
+  constraints is resolved there to one reference register per clock
+  (``-reference_pin``), so the views read without it. The written files
+  carry no comments, and the reason for each exception stands in
+  ``constraints/``. They name pins inside the block and apply to the flat
+  netlist with its SPEF.
+- ``flow/handoff.py boundary`` cuts each mode's SDC view to its port
+  constraints. It leaves out every command that names a pin or cell inside
+  the block (14 crossing exceptions in ``func``, none in ``shift``), the
+  port drivers, and the reference pins, so that the port delays count from
+  the clock ports. Both copies are in ``build/handoff/work/``.
+- The six model sessions (each mode at SS, TT and FF) read that copy with
+  the derates, write the mode's timing model, and note the flat slack
+  through each port for the check. With several corners loaded, a model
+  writer takes the slow clock-to-output at every corner, so each model has
+  a session of its own. Without drivers in the constraints, OpenROAD's
+  writer does not count a driver's delay into every arc either.
+- The functional SS and FF sessions also write the SPEF views. The platform
+  has one set of extraction rules, so the two carry the same wiring, and the
+  corners differ through their Liberty.
 - The abstract writer blocks every occupied layer over the whole bounding
   box, the notch included. ``flow/handoff.py lef`` cuts each obstruction to
   the die outline from the final DEF, which leaves two rectangles per layer,
@@ -70,103 +87,38 @@ constraints are read.
   technology LEF has no overlap layer, so the LEF's size stays the bounding
   box of 262.44 x 131.22 um, and the SoC must let the front end sit inside
   that box in the notch.
-- The mode SDC views are written by the timer after it has read the
-  project's constraints on the extracted database. The mean-arrival helper
-  of those constraints is resolved there to one reference register per clock
-  (``-reference_pin``), so the views read without it. The written files
-  carry no comments, and the reason for each exception stands in
-  ``constraints/``. They name pins inside the block and apply to the flat
-  netlist with its SPEF, not to the timing model.
 - The trunk plan comes from ``make clock-measure`` on the final database
   with extracted parasitics, judged against ``flow/clock_targets.json``. A
   missed target is marked MISSED in ``trunk.txt`` and does not stop the
   hand-off, while a figure that cannot be computed does. Gate places are
-  read from the final DEF.
+  read from the final DEF. The same run writes the plan as the table of the
+  integration notes.
 
 Timing models
 -------------
 
-The models hold the port-to-register and register-to-port arcs of mode
-``func``, with ``scan_en`` at 0. The crossing exceptions between
-``clk_ring`` and ``clk_smp`` lie inside the block, so the writer's warning
-that it leaves out exceptions with ``-to`` touches no port path. The reset
-inputs carry a setup arc only, from their 1 ns bound, since their hold
-check is cut. The memories have a typical view only, so every arc through
-them is an estimate.
+The models hold the port-to-register and register-to-port arcs of their
+mode, ``scan_en`` at 0 in ``func`` and at 1 in ``shift``. Their delays are
+nominal: the SoC applies its own derates to them, as the check below does
+with the block's 5%. The crossing exceptions between ``clk_ring`` and
+``clk_smp`` lie inside the block, so the writer's warning that it leaves
+out exceptions with ``-to`` touches no port path. The memories have a
+typical view only, so every arc through them is an estimate.
 
-The figures below come from one ``make handoff`` run on the final database
-that ``make gds`` had written at the time (60,783 standard cells). Insertion
-is the model's ``clk_smp`` clock tree path at the smallest input slew of its
-table, and slack is the timer's worst slack in the model's own session.
+- The reset inputs have a bound of 1 ns that counts without clock latency,
+  and their hold check is cut. A model's arc counts from its clock pin, so
+  at the SoC the model reads their setup 140 to 255 ps better than flat
+  timing. The SoC keeps the reset's bound from the flat netlist, where it
+  has 786.1 (``rst_ring_n``) and 942.0 (``rst_smp_n``) ps of slack at SS.
+- ``scan_en`` is a constant in both modes, so flat timing leaves it
+  untimed, while the models keep an arc for it. That checks more at the SoC,
+  never less.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - clk_smp insertion min (ps)
-     - clk_smp insertion max (ps)
-     - clk_ring insertion max (ps)
-     - setup slack (ps)
-     - hold slack (ps)
-   * - SS
-     - 216.2
-     - 269.1
-     - 56.0
-     - 51.5
-     - 27.8
-   * - TT
-     - 164.4
-     - 201.2
-     - 44.6
-     - 269.2
-     - 14.0
-   * - FF
-     - 136.2
-     - 163.7
-     - 40.1
-     - 341.8
-     - 3.6
-
-We compared the SS model once with OpenROAD's writer, on the final DEF and
-the SS SPEF of the same run (a session in ``build/handoff-trials/``, not part
-of the target). OpenROAD gave 269.0 ps of ``clk_smp`` insertion from the
-copy without drivers and 288.8 ps from the functional constraints, which is
-why the copy is used. Its setup and hold arcs are scalars. On ``smp_valid``
-they read -41.6 ps of setup and 81.5 ps of hold, where our view reads
--21.0 ps and 103.0 ps at the smallest slew. Our view is about 21 ps more
-pessimistic on both, close to what the 5% derates of the constraints come to
-on these paths, but we have not traced the difference further.
-
-Trunk plan
-----------
-
-``trunk.txt`` of the same run gives these totals for ``clk_smp``, against
-targets of 350 ps of insertion and 80 ps of skew. All targets were met.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - largest insertion (ps)
-     - skew (ps)
-     - mean at the port registers (ps)
-     - spread at the port registers (ps)
-   * - SS
-     - 303.2
-     - 38.1
-     - 277.1
-     - 18.7
-   * - FF
-     - 180.5
-     - 20.5
-     - 166.6
-     - 11.7
-
-Checks
-------
+Read back as the SoC would
+--------------------------
 
 ``make handoff`` ends with ``flow/handoff.py check``, which fails the target
-on any fault. On the run above it passed all 17 items.
+on any fault. On the release run it passed all 34 items.
 
 .. list-table::
    :header-rows: 1
@@ -174,37 +126,89 @@ on any fault. On the run above it passed all 17 items.
    * - check
      - result
    * - every view present and not empty
-     - 11 of 11, from 2.8 kB (``trunk.txt``) to 109 MB (GDS)
+     - 14 of 14, from 2.8 kB (``trunk.txt``) to 110 MB (GDS)
    * - each Liberty file read in a fresh OpenSTA session
-     - 3 of 3, each one library with the one cell ``solano_tme``
+     - 6 of 6, each one library with the one cell ``solano_tme``
        (128 pins and buses)
    * - the LEF read by OpenROAD with the technology LEF
      - 262.44 x 131.22 um, 125 pins, 40 obstructions, all inside the die
        outline
-   * - each mode SDC read by OpenSTA on the final netlist with the SS
-       Liberty
+   * - the LEF's pins against the netlist's ports
+     - the same 123 signal pins with the same directions, and ``VDD``
+       (power) and ``VSS`` (ground)
+   * - the LEF on an empty top in OpenROAD: a 403.2 x 259.2 um die with the
+       platform's tracks, the block placed at (57.6, 57.6) on every layer's
+       track grid, and a wrapper whose ports carry the block's names
+     - the instance covers its bounding box, and each of the 123 signal
+       pins is joined to the top's port of its name and touches the outline
+       of the L on a layer from M2 to M7
+   * - the GDS in KLayout, placed on an empty top at the same place
+     - one top cell ``solano_tme`` of 262.44 x 131.22 um from (0, 0); all
+       125 LEF pins labelled by name over drawn metal inside their LEF
+       shapes; the top written and read back with the block once, at its
+       place; the two memory cells without shapes
+   * - each SPEF on the final netlist in OpenSTA
+     - read without a warning, every driver annotated except 37
+       outputs that drive no load (unused adder carries and sums)
+   * - each mode SDC on the final netlist with the SS Liberty
      - no warning, clocks ``clk_smp`` and ``clk_ring`` in ``func``,
        ``scan_clk`` in ``shift``
+   * - each model in a wrapper top with its mode's port constraints, against
+       flat timing of the netlist with its SPEF at the same corner and with
+       the same constraints; a port whose slack reads more than 2 ps better
+       in the model fails
+     - see the table below
    * - ``make handoff-bad``
-     - all five faults reported (empty trunk plan, missing FF SPEF, Liberty
+     - all eight faults reported (empty trunk plan, missing FF SPEF, Liberty
        cut short, an SDC naming a missing pin, the LEF before the notch was
-       cut)
+       cut and with a pin renamed, a fast model that is the slow one
+       renamed, a GDS pin label renamed)
 
-We also ran the SS session twice on the same database, and the SPEF, the
-model and the abstract came out the same byte for byte.
+The models against flat timing, model minus flat over the 118 data ports,
+the reset inputs left out:
 
-Not checked
------------
+.. list-table::
+   :header-rows: 1
 
-- The models against flat timing of the netlist with its SPEF. Sign-off
-  does not judge this at a hardened level either, so the SoC should time
-  the block flat once.
-- The corner split of the models against each other, which sign-off judges
-  where the SoC reads the block as a hardened level.
-- The LEF's pins and directions against the Liberty files and the netlist,
-  and the LEF against the GDS. Sign-off's macro checks cover these at the
-  SoC level.
-- The GDS beyond its copy. The memories stay empty cells in it, since the
+   * - model
+     - setup, model minus flat (ps)
+     - hold, model minus flat (ps)
+   * - ``solano_tme_func_ss.lib``
+     - -0.5 to +0.4
+     - -0.6 to +0.0
+   * - ``solano_tme_func_tt.lib``
+     - -0.5 to +0.1
+     - -0.4 to +0.0
+   * - ``solano_tme_func_ff.lib``
+     - -0.5 to +0.1
+     - -0.3 to +0.0
+   * - ``solano_tme_shift_ss.lib``
+     - -33.0 to +0.0
+     - -32.6 to +0.0
+   * - ``solano_tme_shift_tt.lib``
+     - -21.7 to +0.0
+     - -21.6 to +0.0
+   * - ``solano_tme_shift_ff.lib``
+     - -14.2 to +0.0
+     - -14.1 to +0.0
+
+The functional models match flat timing within 1 ps. The shift models are
+up to 33 ps pessimistic on the scan ports at SS, and never
+optimistic. A fast model that was the slow one renamed, as a session with
+both corners loaded would write it, read up to 164.7 ps better on hold
+than flat timing (``make handoff-bad``).
+
+Not read back
+-------------
+
+- Routing at the top. One global route of a scratch top with the block
+  alone, tried by hand and not part of the target, overflowed in the
+  routing cells that hold the pins on the notch's south edge, which lie
+  mostly inside the block's obstructions. It was not traced further.
+- The GDS against the LEF beyond the pins and the extent: the
+  obstructions were not compared with the drawn metal.
+- Timing of the flat netlist with the SPEF views at a top with the SoC's
+  wiring. ``make final-timing`` times the netlist with sign-off's SPEF and
+  with the router's own, one mode and corner a session, in the block alone.
+- DRC of the top. The memories stay empty cells in the GDS, since the
   platform draws no layout for them.
-- The SPEF files beyond their reading by the session that wrote them.
-- Shift mode has constraints but no timing model.

@@ -8,7 +8,8 @@ and the front end takes the notch, the northeast quarter of 131.22 x
 southwest corner. Samples enter at the notch's inner corner, the register
 ring and its clock on the south edge, and the status flags and scan ports on
 the west edge. The figures below that are marked as measured come from the
-routed block of run 18 (run records in ``runs/``). The others are budgets.
+routed block of run 19, the release run of release 1.0 in a clean clone of
+commit ec06496 (run records in ``runs/``). The others are budgets.
 
 Pins and the notch
 ------------------
@@ -67,10 +68,11 @@ uncertainty on both.
 Inside the block, ``clk_smp`` runs from its pin at the inner corner through
 a trunk to one gate per region. The budget is 350 ps of insertion at SS to
 every sink, with 80 ps of skew. The port registers of ``clk_smp`` are
-balanced to within 25 ps of one target. On the routed block (run 18) the
+balanced to within 25 ps of one target. On the routed block (run 19) the
 largest insertion was 302.2 ps at SS and 180.3 ps at FF, the largest skew
 36.8 ps at SS and 20.0 ps at FF, and the 68 port registers lay within
-17.1 ps of each other at SS around a mean of 276.1 ps (measured).
+17.1 ps of each other at SS around a mean of 276.1 ps, and within 11.2 ps
+at FF around 166.1 ps (measured).
 
 ``clk_ring`` runs from its pin on the south edge through a delay line of 13
 buffers into a small tree in RING. The delay line brings the mean
@@ -80,22 +82,120 @@ buffers into a small tree in RING. The delay line brings the mean
 its scan clock to the two clock ports within 4 ps of each other, the share
 of the hold margin below that is left to it.
 
+Trunk plan
+~~~~~~~~~~
+
+``clk_smp`` enters on M6 at (131.172, 66.192), on the notch's west edge
+beside its inner corner, and runs in a trunk to the six regional clock gates
+(ICGx2, all six in LVT). The table gives each gate's cell and place, and the
+insertion delay and skew over the sinks behind it at the slow (SS) and fast
+(FF) corners of run 19, with extracted parasitics. ``make handoff`` wrote it
+(``flow/handoff.py trunk``, the same figures as ``trunk.txt``). UNGATED is
+the 58 ``clk_smp`` sinks behind no regional gate, and the last row the
+``clk_ring`` tree behind its delay line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - gate cell
+     - master
+     - place (um)
+     - SLOW insertion min / mean / max (ps)
+     - SLOW skew (ps)
+     - FAST insertion min / mean / max (ps)
+     - FAST skew (ps)
+   * - CAP
+     - ``u_cg_cap.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (104.544, 65.610) N
+     - 264.5 / 272.3 / 302.2
+     - 15.0
+     - 154.9 / 163.0 / 180.3
+     - 13.1
+   * - LANE0
+     - ``u_lane[0].u_cg_lane.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (74.574, 98.010) N
+     - 248.9 / 259.9 / 290.8
+     - 20.1
+     - 152.1 / 160.3 / 180.2
+     - 15.4
+   * - LANE1
+     - ``u_lane[1].u_cg_lane.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (74.574, 33.210) N
+     - 242.6 / 256.4 / 288.6
+     - 23.2
+     - 148.1 / 156.8 / 177.5
+     - 16.5
+   * - TALLY
+     - ``u_cg_tally.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (154.926, 51.030) N
+     - 259.5 / 265.7 / 295.6
+     - 13.0
+     - 153.9 / 158.8 / 175.8
+     - 9.2
+   * - RING
+     - ``u_cg_ring.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (183.870, 32.130) N
+     - 253.4 / 258.2 / 283.9
+     - 9.9
+     - 152.9 / 156.3 / 170.6
+     - 6.4
+   * - LANE2
+     - ``u_lane[2].u_cg_lane.u_icg``
+     - ICGx2_ASAP7_75t_L
+     - (180.090, 49.950) N
+     - 248.2 / 255.0 / 286.5
+     - 17.4
+     - 150.7 / 155.0 / 174.2
+     - 11.6
+   * - UNGATED
+     - -
+     - -
+     - -
+     - 253.6 / 266.0 / 295.0
+     - 21.5
+     - 152.1 / 156.1 / 172.6
+     - 9.8
+   * - clk_ring
+     - -
+     - -
+     - -
+     - 271.7 / 274.4 / 298.3
+     - 6.6
+     - 161.9 / 164.5 / 183.6
+     - 10.5
+
+Min, mean and skew take each sink's arrival halfway between early and
+late; max is the latest arrival at a sink. The trunk reaches the gates'
+own clock pins at 84.5 (LANE1) to 159.1 ps (RING) at SS and 50.0 to
+97.1 ps at FF.
+
 Hold margin
 ~~~~~~~~~~~
 
 In flat timing at the SoC, hold inside the block reads a few ps worse than
 in the block alone. The block keeps 10 ps of hold slack at FF in both modes
 for that, derived in the Solano-TME specification, section Hold margin for
-the SoC. It holds for port paths too. Measured on run 18, the worst hold
+the SoC. It holds for port paths too. Measured on run 19, the worst hold
 slack at FF is +10.5 ps in both modes, at TT +19.0 ps and at SS +31.4 ps.
 
 Port timing
 -----------
 
 The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The SoC therefore times the sample bus
-and the status flags against the latency that the block's timing views
-give.
+registers, not from the clock pin: at the clock pin the front end may
+launch that much later. In run 19 that mean is 276.1 ps at SS and 166.1 ps
+at FF for ``clk_smp``. The SDC views carry the reference as
+``-reference_pin`` to the port register nearest the mean at every corner.
+The timing models count from the clock pins and carry the insertion in
+their arcs, so the SoC that times the models against its own launch needs
+no reference. A SoC that checks the budgets themselves at a clock pin adds
+the mean arrival of its corner to each delay.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +210,20 @@ give.
      - input delay 0 to 5.0 ns
    * - ``ring_out_data``, ``ring_out_frame``
      - output delay 0 to 5.0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, in ``func``
+     - input and output delay 0 to 220 ps, against ``clk_smp``
+   * - ``scan_in[15]``, ``scan_out[15]``, in ``func``
+     - input and output delay 0 to 2.0 ns, against ``clk_ring``
+   * - every data port, in ``shift``
+     - input and output delay 0 to 2.0 ns, against the scan clock
+   * - ``rst_smp_n``, ``rst_ring_n``
+     - 1 ns from the port to every register it reaches, clock latency
+       not counted; no hold check
+
+The reset bound counts without clock latency, which a timing model's arc
+cannot hold: the models read the reset setup 140 to 255 ps better
+than the flat netlist does (the Solano-TME hand-off views, section Timing
+models). The SoC keeps the reset bound from flat timing.
 
 Register ring
 -------------
@@ -181,17 +295,29 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. The block is fed on M9 at the SoC's
 bump sites, which the block's sign-off configuration lists as feed points.
-Until the SoC's bump map is known we assume sites about 50 um apart, with
-at least one over the capture buffers next to the inner corner and one over
-the tally memories beside them. Both are the densest areas of the block, at
-about 2.9 and 2.7 W/mm2 from the memories alone.
+Until the SoC's bump map is known we assume this one (``flow/bumps.py``,
+written out to ``signoff/solano_tme.bumps.toml``):
+
+- each rail on a square grid of 50 um, VDD from (20, 15) and VSS from
+  (45, 40) um of the block's corner, so the two grids sit half a pitch
+  apart; a bump counts where its whole 16 um pad lies over the L, which
+  gives 11 VDD and 7 VSS bumps;
+- each pad feeds every M9 strap of its rail under it, modelled as three
+  points 6 um apart along the strap (45 points on VDD, 24 on VSS), since
+  M9 is thin and a single point would overstate the drop next to it;
+- at least one bump over the capture buffers next to the inner corner and
+  one over the tally memories beside them, the densest areas of the block
+  at about 2.9 and 2.7 W/mm2 from the memories alone (the script stops
+  otherwise);
+- no drop in the SoC's grid above the bumps, and every bump at the same
+  voltage.
 
 The static IR drop budget is 3% on each rail at the workload's power,
 measured from the feed points, with 3.0 mW for each 256x64 memory and
 1.8 mW for each 256x32 memory. The block is one level and uses the whole 3%
 itself, so the SoC's drop up to the bumps is outside it. With the bump map
 of ``signoff/solano_tme.bumps.toml`` the routed block dropped 0.91% on VDD
-and 1.73% on VSS (measured, run 18), at 30.6 mW for the workload at TT. Both
+and 1.73% on VSS (measured, run 19), at 30.6 mW for the workload at TT. Both
 figures rest on the memories' typical views and are estimates. A different
 bump map from the SoC needs the drop measured again.
 
@@ -208,7 +334,8 @@ Hand-off views
    * - LEF
      - the L outline, pins and routing obstructions up to M9
    * - Liberty
-     - SS and FF timing views, written one corner at a time
+     - timing models of modes ``func`` and ``shift`` at SS, TT and FF,
+       written one corner at a time
    * - netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
@@ -219,10 +346,30 @@ Hand-off views
      - gate locations, and insertion delay and skew measured per region
 
 ``make handoff`` builds the views from the repository, and the note
-Solano-TME hand-off views describes how each is made and checked. The Liberty views also
-include TT. The GDS holds the memories as empty cells, to be merged with the
-SoC's memory layouts. The memories have a typical Liberty view only, which both corners take
-with a 10% derate, so every timing figure through a memory is an estimate.
+Solano-TME hand-off views describes how each is made, and how each was read
+back as the SoC would read it. The GDS holds the memories as empty cells,
+to be merged with the SoC's memory layouts.
+
+What rests on typical-only memory views
+---------------------------------------
+
+The platform gives the two memories (``fakeram_256x64``, four of them, and
+``fakeram7_256x32``, three) one typical Liberty view, an abstract LEF and
+no layout. Every corner reads the typical view with a derate of 10% early
+and late. These figures therefore rest on it and are estimates:
+
+- setup and hold at the memory pins, and every path from a memory's output,
+  at SS, TT and FF alike, in sign-off and in the timing models (the
+  capture buffers' reads and the tally read-modify-write paths);
+- the clock arrival at the memories' clock pins, which the tree balances
+  against a typical input capacitance;
+- the memories' power, taken at 3.0 mW for each 256x64 and 1.8 mW for each
+  256x32, and thus the power figure and the IR drop around the memories;
+- DRC and LVS inside the memories, which have no cells to check; the GDS
+  holds them empty, and LVS treats them as black boxes.
+
+The SoC must time the block again with the memory vendor's corner views
+before tape-out, and merge their layouts into the GDS.
 
 Scan
 ----
