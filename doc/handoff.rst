@@ -204,7 +204,7 @@ Not read back
 - Routing at the top. One global route of a scratch top with the block
   alone, tried by hand and not part of the target, overflowed in the
   routing cells that hold the pins on the notch's south edge
-  (``smp_data[63:32]`` on M5), which lie mostly inside the block's
+  (``smp_data[63:32]`` and ``rst_smp_n`` on M5), which lie mostly inside the block's
   obstructions: 6,133 overflows, on those nets only. A second try with the
   routing grid's origin moved onto the notch's edges gave the same count.
   It was not traced further, and detailed routing at a top was not tried.
