@@ -262,10 +262,44 @@ STA ?= sta
 HANDOFF_CHECK = python3 flow/handoff.py check --views $(HANDOFF_VIEWS) --liberty $(HANDOFF_LIBERTY) \
 	--constraints $(HANDOFF_CONSTRAINTS) --abstract $(TOP).lef --netlist $(TOP).v --gds $(TOP).gds \
 	--spef $(HANDOFF_SPEF) --models $(HANDOFF_MODELS) --def $(FINAL_DEF) \
-	--tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	--site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	--tech-lef $(TECH_LEF) --site-lef $(CELL_LEF) \
 	--tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --cell-libs $(SS_LIBS) $(MACRO_LIBS) \
 	--sta $(STA) --openroad $(OPENROAD) --python $(GDS_PYTHON)
+
+# SCRATCH TOP
+# The abstract at a top as the SoC would take it: the block on an empty die
+# with one port per signal pin where its driver or load would sit, routed by
+# the router, and a bank of front-end flops legalized in the notch. The
+# legalizer runs in OpenROAD, whose legalizer reads a block's footprint from
+# an overlap layer, once with the abstract as it is and once with the L on
+# an overlap layer that the SoC adds to its technology LEF.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+TOP_WORK := $(HANDOFF_WORK)/top
+TOP_OVERLAP := $(TOP_WORK)/front_end_overlap
+
+# A session in folder $(1) with technology LEF $(2), block LEF $(3) and tool $(4)
+define top_session
+	TOP_DIR=$(1) TECH_LEF=$(2) CELL_LEF=$(CELL_LEF) BLOCK_LEF=$(3) TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	    python3 flow/stage.py top_route --dir $(1) --inputs $(2) $(3) $(CELL_LEF) flow/top_route.tcl \
+	    $(1)/setup.tcl $(1)/soc_top.v $(1)/ports.tcl $(1)/front_end.tcl --outputs $(1)/soc_top.def -- $(4) flow/top_route.tcl
+endef
+
+# The route of the block's LEF $(2) in folder $(1), judged under label $(3)
+define top_route
+	python3 flow/top_route.py prepare --lef $(2) --netlist $(HANDOFF_DIR)/$(TOP).v --def $(FINAL_DEF) --out $(1)
+	-$(call top_session,$(1),$(TECH_LEF),$(2),$(LAYOUT))
+	python3 flow/top_route.py judge --dir $(1) --log $(1)/top_route.log --lef $(2) --tech-lef $(TECH_LEF) \
+	    --label $(3) --report $(1)/judge.txt
+endef
+
+define top_front_end
+	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v --def $(FINAL_DEF) \
+	    --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/$(1)
+	$(call top_session,$(TOP_WORK)/$(1),$(2),$(3),$(OPENROAD))
+	python3 flow/top_route.py judge --front-end $(4) --dir $(TOP_WORK)/$(1) --log $(TOP_WORK)/$(1)/top_route.log \
+	    --lef $(3) --tech-lef $(TECH_LEF) --label $(1) --report $(TOP_WORK)/$(1)/judge.txt
+endef
 
 # One layout session: its name, corner, the constraints it reads, and the
 # files it writes as VARIABLE=PATH
@@ -304,7 +338,8 @@ handoff: gds
 	    HANDOFF_MODE_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_boundary,$(mode)))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
-	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/func_ss/abstract.lef --def $(FINAL_DEF) --out $(HANDOFF_DIR)/$(TOP).lef
+	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/func_ss/abstract.lef --def $(FINAL_DEF) \
+	    --tech-lef $(TECH_LEF) --out $(HANDOFF_DIR)/$(TOP).lef
 	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
 	$(MAKE) clock-measure CLOCK_DB=$(HANDOFF_DB) CLOCK_REPORT_DIR=$(HANDOFF_WORK)/clock-report
 	$(CLOCK_JUDGE) $(HANDOFF_WORK)/clock-report --targets $(CLOCK_TARGETS); test $$? -le 1
@@ -312,13 +347,18 @@ handoff: gds
 	    --plan $(FLOW_DIR)/2_floorplan/plan.json --def $(FINAL_DEF) --out $(HANDOFF_DIR)/trunk.txt \
 	    --table $(HANDOFF_WORK)/trunk_table.rst
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.txt
+	$(call top_route,$(TOP_WORK)/route,$(HANDOFF_DIR)/$(TOP).lef,route)
+	$(call top_front_end,front_end_as_read,$(TECH_LEF),$(HANDOFF_DIR)/$(TOP).lef,)
+	$(call top_front_end,front_end_overlap,$(TOP_OVERLAP)/tech_overlap.lef,$(TOP_OVERLAP)/block_overlap.lef,--expect-notch)
 
 # A copy of the views with eight faults must fail the check on each of them:
 # an empty trunk plan, a missing SPEF, a Liberty file cut short, shift
 # constraints that name a pin the netlist lacks, the abstract as written,
 # whose obstructions cover the notch, with one pin renamed, a fast model that
 # is the slow one renamed, as a session with both corners loaded would write
-# it, and a GDS with one pin label renamed.
+# it, and a GDS with one pin label renamed. The scratch top must fail on an
+# abstract whose obstructions close in on one pin, and on a routed top with
+# one net's wiring removed.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
@@ -342,6 +382,20 @@ handoff-bad: handoff
 	grep -q '^FAIL $(TOP).lef against $(TOP).v: clk_ring is in the netlist only$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP)_func_ff.lib: .* hold reads .* in the model against .* flat$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP).gds on an empty top: clk_smp has no label of its name' $(HANDOFF_BAD)/check.txt
+	python3 tests/cases/plant_pin_obstruction.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_BAD)/planted.lef 'smp_data[40]'
+	python3 flow/top_route.py prepare --lef $(HANDOFF_BAD)/planted.lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --def $(FINAL_DEF) --out $(HANDOFF_BAD)/top_planted
+	-$(call top_session,$(HANDOFF_BAD)/top_planted,$(TECH_LEF),$(HANDOFF_BAD)/planted.lef,$(LAYOUT))
+	python3 flow/top_route.py judge --dir $(HANDOFF_BAD)/top_planted --log $(HANDOFF_BAD)/top_planted/top_route.log \
+	    --lef $(HANDOFF_BAD)/planted.lef --tech-lef $(TECH_LEF) --label planted \
+	    --report $(HANDOFF_BAD)/top_planted/judge.txt; test $$? -eq 1
+	grep -q '^FAIL detailed route: [1-9][0-9]* violations' $(HANDOFF_BAD)/top_planted/judge.txt
+	mkdir -p $(HANDOFF_BAD)/top_cut
+	python3 tests/cases/cut_net_route.py $(TOP_WORK)/route/soc_top.def $(HANDOFF_BAD)/top_cut/soc_top.def 'smp_data[40]'
+	python3 flow/top_route.py judge --dir $(HANDOFF_BAD)/top_cut --log $(TOP_WORK)/route/top_route.log \
+	    --lef $(HANDOFF_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --label cut --report $(HANDOFF_BAD)/top_cut/judge.txt; \
+	    test $$? -eq 1
+	grep -q '^FAIL 1 nets not routed from their port to the block.s pin: smp_data\[40\]$$' $(HANDOFF_BAD)/top_cut/judge.txt
 
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off

@@ -74,32 +74,129 @@ def obstruction_shapes(lines):
         yield line, None
 
 
-def clip_lef(raw, out, rectangles):
+def layer_clearances(tech_lef):
+    """{layer: the largest spacing of the layer's rules}, wide-metal spacing included"""
+    clearances = {}
+    layer = None
+    in_table = False
+    for line in tech_lef.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            layer = words[1]
+            in_table = False
+        elif layer and words[0] == "END" and words[1:] == [layer]:
+            layer = None
+        elif layer and words[0] == "SPACING" and len(words) >= 2 and re.match(r"^[\d.]+$", words[1]):
+            clearances[layer] = max(clearances.get(layer, 0.0), float(words[1]))
+        elif layer and words[0] == "SPACINGTABLE":
+            in_table = True
+        elif layer and in_table and words[0] == "WIDTH":
+            values = [float(word) for word in words[2:] if re.match(r"^[\d.]+$", word)]
+            clearances[layer] = max([clearances.get(layer, 0.0)] + values)
+        elif layer and in_table and words[0] not in ("PARALLELRUNLENGTH",) and not re.match(r"^[\d.]+$", words[0]):
+            in_table = False
+    return clearances
+
+
+def subtract(boxes, cut):
+    """the parts of boxes outside the rectangle cut"""
+    left = []
+    a, b, c, d = cut
+    for x1, y1, x2, y2 in boxes:
+        if a >= x2 or c <= x1 or b >= y2 or d <= y1:
+            left.append((x1, y1, x2, y2))
+            continue
+        if y1 < b:
+            left.append((x1, y1, x2, b))
+        if d < y2:
+            left.append((x1, d, x2, y2))
+        low, high = max(y1, b), min(y2, d)
+        if x1 < a:
+            left.append((x1, low, a, high))
+        if c < x2:
+            left.append((c, low, x2, high))
+    return left
+
+
+# An obstruction that covers a pin hides the pin's access from a router at
+# the top, and one that ends a few nanometres from it is a spacing fault to
+# the first wire that lands there. Each signal pin therefore gets an opening
+# in the obstruction of its own layer, from its inner end to the outline and
+# as wide as the pin plus the layer's wide-metal spacing on each side. The
+# supply pins on M9 are left uncovered over their own shapes, so that the SoC
+# can drop its vias on them, and no layer above M9 is obstructed, since the
+# block draws nothing there.
+LAYERS_ABOVE_BLOCK = ("Pad",)
+
+
+def pin_openings(pins, rectangles, clearances):
+    openings = {}
+    for name, (direction, use, shapes) in pins.items():
+        for layer, box in shapes:
+            if use in ("POWER", "GROUND"):
+                openings.setdefault(layer, []).append(box)
+                continue
+            space = clearances.get(layer)
+            if space is None:
+                raise HandoffError(f"the technology LEF gives no spacing for {layer} of pin {name}")
+            x1, y1, x2, y2 = box
+            if not on_outline(box, rectangles):
+                raise HandoffError(f"pin {name} does not touch the outline")
+            horizontal = any(abs(x - at) < 0.001 for kind, at, low, high in outline_edges(rectangles)
+                             if kind == "v" and low - 0.001 <= y1 and y2 <= high + 0.001 for x in (x1, x2))
+            if horizontal:
+                openings.setdefault(layer, []).append((x1, y1 - space, x2, y2 + space))
+            else:
+                openings.setdefault(layer, []).append((x1 - space, y1, x2 + space, y2))
+    return openings
+
+
+def clip_lef(raw, out, rectangles, clearances):
+    pins = lef_pins(raw)
+    openings = pin_openings(pins, rectangles, clearances)
     written = []
-    before = after = 0
+    before = after = cut = 0
+    layer = None
+    above = False
     for line, shape in obstruction_shapes(raw.read_text().splitlines()):
+        words = line.split()
+        if shape is None and words[:1] == ["LAYER"] and len(words) == 3:
+            layer = words[1]
+            above = layer in LAYERS_ABOVE_BLOCK
+            if above:
+                continue
         if shape is None:
             written.append(line)
             continue
         before += 1
+        if above:
+            continue
         indent = line[:len(line) - len(line.lstrip())]
         x1, y1, x2, y2 = shape
+        boxes = []
         for left, bottom, right, top in rectangles:
             box = (max(x1, left), max(y1, bottom), min(x2, right), min(y2, top))
             if box[0] < box[2] and box[1] < box[3]:
-                written.append(f"{indent}RECT  {' '.join(number(value) for value in box)} ;")
-                after += 1
+                boxes.append(box)
+        for opening in openings.get(layer, []):
+            boxes = subtract(boxes, opening)
+        for box in boxes:
+            written.append(f"{indent}RECT  {' '.join(number(value) for value in box)} ;")
+            after += 1
     if before == 0:
         raise HandoffError(f"{raw} has no obstructions")
     out.write_text("\n".join(written) + "\n")
-    return before, after
+    return before, after, sum(len(boxes) for boxes in openings.values())
 
 
 def command_lef(args):
     rectangles = outline_rectangles(die_outline(args.def_file))
-    before, after = clip_lef(args.raw, args.out, rectangles)
+    before, after, openings = clip_lef(args.raw, args.out, rectangles, layer_clearances(args.tech_lef))
     shapes = ", ".join(f"({number(a)} {number(b)}) to ({number(c)} {number(d)})" for a, b, c, d in rectangles)
-    print(f"handoff lef: {before} obstructions cut to {after} inside the die, {shapes}")
+    print(f"handoff lef: {before} obstructions cut to {after} inside the die, {shapes}, "
+          f"with {openings} pin openings")
     return 0
 
 
@@ -824,6 +921,7 @@ def main():
     lef = commands.add_parser("lef", help="cut the abstract's obstructions to the die outline")
     lef.add_argument("--raw", type=Path, required=True, help="abstract as the layout tool wrote it")
     lef.add_argument("--def", dest="def_file", type=Path, required=True)
+    lef.add_argument("--tech-lef", type=Path, required=True)
     lef.add_argument("--out", type=Path, required=True)
 
     trunk = commands.add_parser("trunk", help="write the trunk plan from the clock report")
