@@ -55,7 +55,7 @@ is 1.9 ps below run 14's.
 Flow timing against sign-off
 ----------------------------
 
-``make final-timing`` times each mode at each corner in a laypnr session of
+``make final-timing`` times each mode at each corner in a layout-tool session of
 its own, from sign-off's own extraction of the final layout, with the
 constraints read after the parasitics so that each port reference is the
 register nearest that corner's mean, as in sign-off. It ran at commit
