@@ -301,6 +301,16 @@ define top_front_end
 	    --lef $(3) --tech-lef $(TECH_LEF) --label $(1) --report $(TOP_WORK)/$(1)/judge.txt
 endef
 
+# The open global router's congestion at the notch's inner corner of the
+# scratch top, drawn by OpenROAD's viewer for the hand-off note
+.PHONY: top-congestion-picture
+top-congestion-picture: handoff
+	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --def $(FINAL_DEF) --out $(TOP_WORK)/picture
+	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_WORK)/picture TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    BLOCK_LEF=$(HANDOFF_DIR)/$(TOP).lef TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	    CONGESTION_PICTURE=doc/images/top_congestion.png $(OPENROAD) -gui -no_splash -exit flow/top_route.tcl
+
 # One layout session: its name, corner, the constraints it reads, and the
 # files it writes as VARIABLE=PATH
 define handoff_session
@@ -351,14 +361,14 @@ handoff: gds
 	$(call top_front_end,front_end_as_read,$(TECH_LEF),$(HANDOFF_DIR)/$(TOP).lef,)
 	$(call top_front_end,front_end_overlap,$(TOP_OVERLAP)/tech_overlap.lef,$(TOP_OVERLAP)/block_overlap.lef,--expect-notch)
 
-# A copy of the views with eight faults must fail the check on each of them:
+# A copy of the views with nine faults must fail the check on each of them:
 # an empty trunk plan, a missing SPEF, a Liberty file cut short, shift
 # constraints that name a pin the netlist lacks, the abstract as written,
 # whose obstructions cover the notch, with one pin renamed, a fast model that
 # is the slow one renamed, as a session with both corners loaded would write
-# it, and a GDS with one pin label renamed. The scratch top must fail on an
-# abstract whose obstructions close in on one pin, and on a routed top with
-# one net's wiring removed.
+# it, and a GDS with one pin label renamed and a shape drawn in the notch.
+# The scratch top must fail on an abstract whose obstructions close in on one
+# pin, and on a routed top with one net's wiring removed.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
@@ -372,7 +382,8 @@ handoff-bad: handoff
 	cp $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_BAD)/$(TOP)_shift.sdc
 	echo 'set_false_path -to [get_pins no_such_cell/D]' >> $(HANDOFF_BAD)/$(TOP)_shift.sdc
 	sed 's/\bclk_ring\b/clk_ringx/' $(HANDOFF_WORK)/func_ss/abstract.lef > $(HANDOFF_BAD)/$(TOP).lef
-	$(GDS_PYTHON) tests/cases/rename_gds_label.py $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_BAD)/$(TOP).gds clk_smp clk_smq
+	$(GDS_PYTHON) tests/cases/rename_gds_label.py $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_BAD)/renamed.gds clk_smp clk_smq
+	$(GDS_PYTHON) tests/cases/plant_notch_shape.py $(HANDOFF_BAD)/renamed.gds $(HANDOFF_BAD)/$(TOP).gds
 	$(HANDOFF_CHECK) --dir $(HANDOFF_BAD) --work $(HANDOFF_BAD)/check --report $(HANDOFF_BAD)/check.txt; test $$? -eq 1
 	grep -q '^FAIL trunk.txt: empty$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP)_ff.spef: missing$$' $(HANDOFF_BAD)/check.txt
@@ -382,6 +393,8 @@ handoff-bad: handoff
 	grep -q '^FAIL $(TOP).lef against $(TOP).v: clk_ring is in the netlist only$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP)_func_ff.lib: .* hold reads .* in the model against .* flat$$' $(HANDOFF_BAD)/check.txt
 	grep -q '^FAIL $(TOP).gds on an empty top: clk_smp has no label of its name' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP).gds on an empty top: M3: 1 drawn shape outside the L' $(HANDOFF_BAD)/check.txt
+	grep -q '^FAIL $(TOP).gds on an empty top: 30/0: 1 area and 0 texts in the notch' $(HANDOFF_BAD)/check.txt
 	python3 tests/cases/plant_pin_obstruction.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_BAD)/planted.lef 'smp_data[40]'
 	python3 flow/top_route.py prepare --lef $(HANDOFF_BAD)/planted.lef --netlist $(HANDOFF_DIR)/$(TOP).v \
 	    --def $(FINAL_DEF) --out $(HANDOFF_BAD)/top_planted

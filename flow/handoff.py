@@ -817,12 +817,13 @@ def check_empty_top(abstract, wrapper, pins, rectangles, openroad, tech_lef, sit
                      f"signal pins joined to the top's ports, each on M2 to M7 at the outline of the L")
 
 
-def check_gds(gds, pins, python, work, faults, notes):
+def check_gds(gds, pins, abstract, rectangles, python, work, faults, notes):
     ox, oy = TOP_ORIGIN_UM
     request = work / "gds_pins.json"
     request.write_text(json.dumps({name: pin[2] for name, pin in pins.items()}))
     command = [python, str(Path(__file__).with_name("gds_readback.py")), "--gds", str(gds), "--top", TOP,
-               "--pins", str(request), "--origin", str(ox), str(oy), "--out", str(work / "soc_top.gds")]
+               "--pins", str(request), "--origin", str(ox), str(oy), "--out", str(work / "soc_top.gds"),
+               "--lef", str(abstract), "--outline", json.dumps([list(box) for box in rectangles])]
     try:
         result = subprocess.run(command, capture_output=True, text=True, errors="replace", timeout=600)
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -831,6 +832,7 @@ def check_gds(gds, pins, python, work, faults, notes):
     (work / "gds_readback.log").write_text(result.stdout + result.stderr)
     problems = re.findall(r"^problem: (.*)$", result.stdout, re.M)
     summary = re.search(r"^readback: (.*)$", result.stdout, re.M)
+    against = re.search(r"^abstract: (.*)$", result.stdout, re.M)
     for problem in problems[:10]:
         faults.append(f"{gds.name} on an empty top: {problem}")
     if len(problems) > 10:
@@ -838,8 +840,9 @@ def check_gds(gds, pins, python, work, faults, notes):
     if result.returncode != 0 and not problems:
         last = (result.stderr or result.stdout).strip().splitlines()[-1:] or ["no output"]
         faults.append(f"{gds.name}: not read back ({last[0]})")
-    elif not problems and summary:
+    elif not problems and summary and against:
         notes.append(f"{gds.name}: {summary.group(1)}")
+        notes.append(f"{gds.name} against {abstract.name}: {against.group(1)}")
     elif not problems:
         faults.append(f"{gds.name}: the readback gave no summary")
 
@@ -877,7 +880,7 @@ def command_check(args):
     else:
         faults.append(f"{args.abstract} and {args.netlist}: not read on an empty top, since one is missing")
     if present(args.gds) and pins is not None:
-        check_gds(args.dir / args.gds, pins, args.python, work, faults, notes)
+        check_gds(args.dir / args.gds, pins, abstract, rectangles, args.python, work, faults, notes)
     elif present(args.gds):
         faults.append(f"{args.gds}: not read back, since the LEF's pins are missing")
 

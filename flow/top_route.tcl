@@ -97,6 +97,21 @@ foreach mterm [$master getMTerms] {
 set_routing_layers -signal M2-M7
 global_route -verbose -allow_congestion -congestion_report_file $top_dir/congestion.rpt
 write_guides $top_dir/route.guide
+
+# Congestion at the notch's inner corner, drawn by OpenROAD's viewer
+if {[info exists ::env(CONGESTION_PICTURE)]} {
+    lassign $notch x1 y1
+    gui::set_display_controls Layers/* visible false
+    foreach layer {M4 M5 M6} {
+        gui::set_display_controls Layers/$layer visible true
+    }
+    gui::set_display_controls {Heat Maps/Routing Congestion} visible true
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_heatmap Routing rebuild
+    save_image -area [list [expr {$x1 - 4}] [expr {$y1 - 3}] [expr {$x1 + 10}] [expr {$y1 + 5}]] -width 1200 \
+        $::env(CONGESTION_PICTURE)
+    exit
+}
 detailed_route -output_drc $top_dir/route_drc.rpt -verbose 1
 write_def $top_dir/soc_top.def
 puts "top_route: done"
