@@ -269,7 +269,9 @@ HANDOFF_CHECK = python3 flow/handoff.py check --views $(HANDOFF_VIEWS) --liberty
 # SCRATCH TOP
 # The abstract at a top as the SoC would take it: the block on an empty die
 # with one port per signal pin where its driver or load would sit, routed by
-# the router, and a bank of front-end flops legalized in the notch. The
+# the router, and globally routed again by OpenROAD with the block where the
+# integration notes ask for that router; and a bank of front-end flops
+# legalized in the notch. The
 # legalizer runs in OpenROAD, whose legalizer reads a block's footprint from
 # an overlap layer, once with the abstract as it is and once with the L on
 # an overlap layer that the SoC adds to its technology LEF.
@@ -296,7 +298,7 @@ endef
 define top_front_end
 	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v --def $(FINAL_DEF) \
 	    --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/$(1)
-	$(call top_session,$(TOP_WORK)/$(1),$(2),$(3),$(OPENROAD))
+	$(call top_session,$(TOP_WORK)/$(1),$(2),$(3),$(OPENROAD) -no_splash -exit)
 	python3 flow/top_route.py judge --front-end $(4) --dir $(TOP_WORK)/$(1) --log $(TOP_WORK)/$(1)/top_route.log \
 	    --lef $(3) --tech-lef $(TECH_LEF) --label $(1) --report $(TOP_WORK)/$(1)/judge.txt
 endef
@@ -358,6 +360,11 @@ handoff: gds
 	    --table $(HANDOFF_WORK)/trunk_table.rst
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.txt
 	$(call top_route,$(TOP_WORK)/route,$(HANDOFF_DIR)/$(TOP).lef,route)
+	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --def $(FINAL_DEF) --open-router-place --out $(TOP_WORK)/open_global
+	-GLOBAL_ONLY=1 $(call top_session,$(TOP_WORK)/open_global,$(TECH_LEF),$(HANDOFF_DIR)/$(TOP).lef,$(OPENROAD) -no_splash -exit)
+	python3 flow/top_route.py judge --global-only --dir $(TOP_WORK)/open_global --log $(TOP_WORK)/open_global/top_route.log \
+	    --lef $(HANDOFF_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --label open_global --report $(TOP_WORK)/open_global/judge.txt
 	$(call top_front_end,front_end_as_read,$(TECH_LEF),$(HANDOFF_DIR)/$(TOP).lef,)
 	$(call top_front_end,front_end_overlap,$(TOP_OVERLAP)/tech_overlap.lef,$(TOP_OVERLAP)/block_overlap.lef,--expect-notch)
 

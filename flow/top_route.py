@@ -20,6 +20,26 @@ FRONT_END_FLOP = "DFFHQNx1_ASAP7_75t_R"
 FRONT_END_INPUTS = re.compile(r"^smp_(data\[\d+\]|valid|gate)$")
 PORT_SIZE_UM = {"M4": (0.192, 0.024), "M5": (0.024, 0.192), "M6": (0.192, 0.032)}
 
+# OpenROAD's global router takes the side a block pin faces from the nearest
+# side of the block's bounding box, which for the notch's pins is wrong, and
+# starts their route at the pin's inner end. A boundary of its routing cells
+# (0.57 um from the die's origin on this platform) must then not lie within
+# a pin's depth below the notch's south edge, nor within half a pin's depth
+# left of its west edge. For that router the block moves up by rows and
+# right by sites from its place until both hold.
+OPEN_ROUTING_CELL_UM = 0.57
+ROW_UM = 0.27
+SITE_UM = 0.054
+
+
+def open_router_origin(origin, notch_corner, depth):
+    x, y = origin
+    while (notch_corner[1] + y) % OPEN_ROUTING_CELL_UM < depth:
+        y = round(y + ROW_UM, 4)
+    while (notch_corner[0] + x) % OPEN_ROUTING_CELL_UM < depth / 2:
+        x = round(x + SITE_UM, 4)
+    return x, y
+
 
 def pin_facing(box, rectangles):
     """the side of the L that a pin stands on, as the direction it faces"""
@@ -110,6 +130,11 @@ def command_prepare(args):
     pins = lef_pins(args.lef)
     ports = netlist_ports(args.netlist)
     origin = BLOCK_ORIGIN_UM
+    if args.open_router_place:
+        corner = [min(box[2] for box in rectangles), min(box[3] for box in rectangles)]
+        depth = max(max(x2 - x1, y2 - y1) for _, _, shapes in pins.values() for _, (x1, y1, x2, y2) in shapes[:1]
+                    if max(x2 - x1, y2 - y1) < 1.0)
+        origin = open_router_origin(origin, corner, depth)
     args.out.mkdir(parents=True, exist_ok=True)
     port_lines = []
     flopped = []
@@ -154,7 +179,8 @@ def command_prepare(args):
     if args.footprint:
         write_footprint(args.lef, args.tech_lef, rectangles, args.out)
     sides = ", ".join(f"{count} {facing}" for facing, count in sorted(facings.items()))
-    print(f"top_route prepare: {len(ports)} ports ({sides}), {len(flopped)} front-end flops, in {args.out}")
+    print(f"top_route prepare: block at ({number(origin[0])}, {number(origin[1])}), {len(ports)} ports ({sides}), "
+          f"{len(flopped)} front-end flops, in {args.out}")
     return 0
 
 
@@ -354,7 +380,10 @@ def command_judge(args):
         else:
             notes.append("global route: no overflow")
         counts = re.findall(r"Number of violations = (\d+)", log)
-        if not counts or "top_route: done" not in log:
+        if args.global_only:
+            if "top_route: done" not in log:
+                faults.append(f"{args.log.name}: global routing did not finish")
+        elif not counts or "top_route: done" not in log:
             faults.append(f"{args.log.name}: detailed routing did not finish")
         elif int(counts[-1]) > 0:
             places = re.findall(r"^\s+\d+ at \( ([\d.]+ [\d.]+) \) - .*$", log, re.M)
@@ -371,7 +400,9 @@ def command_judge(args):
                 faults.append(f"{name}: {found[0][3]} of {found[0][2]} M9 shapes under an obstruction")
             else:
                 notes.append(f"{name}: all {found[0][2]} M9 shapes free of obstructions on M9 and above")
-        if (args.dir / "soc_top.def").is_file():
+        if args.global_only:
+            pass
+        elif (args.dir / "soc_top.def").is_file():
             check_nets(args.dir / "soc_top.def", args.lef, args.tech_lef, faults, notes)
         else:
             faults.append("soc_top.def: missing, so the nets were not traced")
@@ -391,6 +422,8 @@ def main():
     prepare.add_argument("--netlist", type=Path, required=True, help="the block's netlist, for its ports")
     prepare.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF, for the outline")
     prepare.add_argument("--front-end", action="store_true", help="a flop at the SoC before each sample pin")
+    prepare.add_argument("--open-router-place", action="store_true",
+                         help="move the block to where OpenROAD's global router reaches the notch's pins")
     prepare.add_argument("--footprint", action="store_true", help="copies of the LEFs with the L on an overlap layer")
     prepare.add_argument("--tech-lef", type=Path, help="the platform's technology LEF, for --footprint")
     prepare.add_argument("--out", type=Path, required=True)
@@ -400,6 +433,7 @@ def main():
     judge.add_argument("--lef", type=Path, required=True, help="the block's LEF as the session read it")
     judge.add_argument("--tech-lef", type=Path, required=True)
     judge.add_argument("--front-end", action="store_true")
+    judge.add_argument("--global-only", action="store_true", help="a session that stopped after global routing")
     judge.add_argument("--expect-notch", action="store_true", help="fail unless every flop lies in the notch")
     judge.add_argument("--label", required=True)
     judge.add_argument("--report", type=Path, required=True)

@@ -97,6 +97,11 @@ foreach mterm [$master getMTerms] {
 set_routing_layers -signal M2-M7
 global_route -verbose -allow_congestion -congestion_report_file $top_dir/congestion.rpt
 write_guides $top_dir/route.guide
+if {[info exists ::env(GLOBAL_ONLY)]} {
+    write_def $top_dir/soc_top.def
+    puts "top_route: done"
+    exit
+}
 
 # Congestion at the notch's inner corner, drawn by OpenROAD's viewer
 if {[info exists ::env(CONGESTION_PICTURE)]} {
