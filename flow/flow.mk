@@ -304,14 +304,21 @@ define top_front_end
 endef
 
 # The open global router's congestion at the notch's inner corner of the
-# scratch top, drawn by OpenROAD's viewer for the hand-off note
-.PHONY: top-congestion-picture
-top-congestion-picture: handoff
+# scratch top, and the front-end flops legalized in the notch, drawn by
+# OpenROAD's viewer for the hand-off note
+.PHONY: top-pictures
+top-pictures: handoff
 	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
 	    --def $(FINAL_DEF) --out $(TOP_WORK)/picture
 	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_WORK)/picture TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    BLOCK_LEF=$(HANDOFF_DIR)/$(TOP).lef TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	    CONGESTION_PICTURE=doc/images/top_congestion.png $(OPENROAD) -gui -no_splash -exit flow/top_route.tcl
+	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
+	    --def $(FINAL_DEF) --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/picture_front_end
+	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_WORK)/picture_front_end TECH_LEF=$(TOP_WORK)/picture_front_end/tech_overlap.lef \
+	    CELL_LEF=$(CELL_LEF) BLOCK_LEF=$(TOP_WORK)/picture_front_end/block_overlap.lef \
+	    TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl FRONT_END_PICTURE=doc/images/top_front_end.png \
+	    $(OPENROAD) -gui -no_splash -exit flow/top_route.tcl
 
 # One layout session: its name, corner, the constraints it reads, and the
 # files it writes as VARIABLE=PATH

@@ -58,6 +58,13 @@ if {$front_end_flops > 0} {
     puts "top_route: front end [llength $flops] flops, $in_notch inside the notch, $in_block over the L,\
         placement [expr {$legal ? "legal" : "not legal"}]"
     write_def $top_dir/soc_top.def
+    if {[info exists ::env(FRONT_END_PICTURE)]} {
+        lassign $notch x1 y1
+        gui::set_display_controls Layers/* visible false
+        gui::set_display_controls Layers/M5 visible true
+        save_image -area [list [expr {$x1 - 6}] [expr {$y1 - 3}] [expr {$x1 + 18}] [expr {$y1 + 12}]] -width 1200 \
+            $::env(FRONT_END_PICTURE)
+    }
     exit
 }
 

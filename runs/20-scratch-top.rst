@@ -48,7 +48,7 @@ and the row of cells that holds the edge is about half used.
    :width: 100%
 
    OpenROAD's congestion map at the notch's inner corner of the scratch top,
-   with the abstract of this release; drawn by ``make top-congestion-picture``.
+   with the abstract of this release; drawn by ``make top-pictures``.
 
 The pins themselves are reachable. One failing pin, ``smp_data[40]``, is an
 M5 rectangle of 0.024 x 0.096 um at x = 134.256 um, on an M5 track (pitch
