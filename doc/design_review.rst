@@ -5,8 +5,9 @@ The plan of Solano-TME was reviewed before design work by reviewers who had
 only the requirements and the plan. Rows R1 to R10 come from that review.
 A second review of the plan worked through sweeps, read-out, resets and the
 ring, and its cases are rows S1 to S6. Row L1 was found by sign-off on the
-first routed layout, and row H1 by the read-back of the hand-off views of
-the release run. Each row gives the failing case, its
+first routed layout, row H1 by the read-back of the hand-off views of
+release 1.0, and rows H2 and H3 by a route of those views at a scratch top.
+Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
 "planned" until a run of it is recorded, and the state names that run.
@@ -256,6 +257,35 @@ none), and the test or run that covers it. A covering test stays
        timing and lists the reset inputs apart with both figures.
      - open: run 19 lists them (SS: 1,040.8 against 786.1 ps on
        ``rst_ring_n``, 1,173.6 against 942.0 ps on ``rst_smp_n``)
+   * - H2
+     - Release 1.0's abstract obstructed every layer over the whole L, the
+       pins and the M9 supply straps included, and the Pad layer above. At
+       a scratch top the router's first wire onto ``stat_overflow`` lay
+       6 nm from the edge of an obstruction rectangle (one spacing
+       violation), and the SoC could drop no via on ``VDD`` or ``VSS``.
+     - high
+     - The abstract opens each signal pin's obstruction from the pin to the
+       outline, the pin's width plus 0.072 um each side, leaves the M9
+       supply shapes uncovered and obstructs nothing above M9. The layout
+       is unchanged.
+     - ``make handoff``: the scratch top's route with no overflow, no
+       violation, every net traced from port to pin and the supply shapes
+       free, and the GDS held against the abstract.
+     - passes: run 20 on run 19's views, run 21
+   * - H3
+     - OpenROAD's global router takes the pins on the notch's south edge
+       for south-facing, since they are nearer the south side of the
+       bounding box, and starts their routes inside the block. Where one of
+       its routing-cell boundaries lies within a pin's depth below that
+       edge (one place in six), those routes overflow, 41 times with the
+       block at (57.6, 57.6). Detailed routing reaches every pin.
+     - low
+     - None in the block: no shape of the abstract changed the count (run
+       20). The integration notes, section Pins and the notch, give the SoC
+       the places where that router routes the notch without overflow.
+     - ``make handoff``: OpenROAD's global route of the scratch top with
+       the block at such a place, one row higher.
+     - passes: run 21, no overflow at (57.6, 57.87)
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for

@@ -8,9 +8,11 @@ writes into ``build/handoff/`` from the final database of the layout flow
 changes. It ends with a check that reads each view back as the SoC would,
 and ``make handoff-bad`` shows that this check fails on faulty copies.
 
-The views of release 1.0 come from the database of run 19, the release run
-(its record is in ``runs/``), made in a clean clone of commit ec06496. The
-figures below come from that run unless another is named.
+The views of release 1.0.1 come from the database of run 21, the release
+run (its record is in ``runs/``), made in a clean clone of commit c79d510.
+Its layout is that of release 1.0 (run 19); the abstract changed, and the
+scratch top and the GDS comparison below are new. The figures below come
+from run 21 unless another is named.
 
 Views
 -----
@@ -27,7 +29,7 @@ Views
    * - ``solano_tme.lef``
      - abstract with the bounding box, the signal pins on their layers,
        ``VDD`` and ``VSS`` on the M9 straps, and obstructions over the L
-       on every layer
+       up to M9, open around each pin
      - the router's abstract writer, then ``flow/handoff.py lef``
    * - ``solano_tme.v``
      - the final netlist, scan chains stitched
@@ -80,13 +82,18 @@ back into the timer before the constraints are read.
 - The functional SS and FF sessions also write the SPEF views. The platform
   has one set of extraction rules, so the two carry the same wiring, and the
   corners differ through their Liberty.
-- The abstract writer blocks every occupied layer over the whole bounding
-  box, the notch included. ``flow/handoff.py lef`` cuts each obstruction to
-  the die outline from the final DEF, which leaves two rectangles per layer,
-  (0, 0) to (262.44, 65.61) and (0, 65.61) to (131.22, 131.22). The
-  technology LEF has no overlap layer, so the LEF's size stays the bounding
-  box of 262.44 x 131.22 um, and the SoC must let the front end sit inside
-  that box in the notch.
+- The abstract writer blocks every layer over the whole bounding box, the
+  notch and the pins included. ``flow/handoff.py lef`` cuts each
+  obstruction to the die outline from the final DEF, which leaves two
+  rectangles per layer, (0, 0) to (262.44, 65.61) and (0, 65.61) to
+  (131.22, 131.22). It then opens the obstruction of each signal pin's
+  layer from the pin's inner end to the outline, as wide as the pin plus
+  the layer's largest spacing (0.072 um on M4 to M7) on each side. It
+  leaves the M9 supply straps uncovered, and drops the obstruction of the
+  Pad layer, on which the block draws nothing. The technology LEF has no
+  overlap layer, so the LEF's size stays the bounding box of 262.44 x
+  131.22 um. The integration notes say how the SoC places its front end in
+  the notch.
 - The trunk plan comes from ``make clock-measure`` on the final database
   with extracted parasitics, judged against ``flow/clock_targets.json``. A
   missed target is marked MISSED in ``trunk.txt`` and does not stop the
@@ -118,7 +125,7 @@ Read back as the SoC would
 --------------------------
 
 ``make handoff`` ends with ``flow/handoff.py check``, which fails the target
-on any fault. On the release run it passed all 34 items.
+on any fault. On the release run it passed all 35 items.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +138,8 @@ on any fault. On the release run it passed all 34 items.
      - 6 of 6, each one library with the one cell ``solano_tme``
        (128 pins and buses)
    * - the LEF read by OpenROAD with the technology LEF
-     - 262.44 x 131.22 um, 125 pins, 40 obstructions, all inside the die
-       outline
+     - 262.44 x 131.22 um, 125 pins, 367 obstruction rectangles, all inside
+       the die outline
    * - the LEF's pins against the netlist's ports
      - the same 123 signal pins with the same directions, and ``VDD``
        (power) and ``VSS`` (ground)
@@ -147,6 +154,8 @@ on any fault. On the release run it passed all 34 items.
        125 LEF pins labelled by name over drawn metal inside their LEF
        shapes; the top written and read back with the block once, at its
        place; the two memory cells without shapes
+   * - the GDS against the LEF
+     - see the section below
    * - each SPEF on the final netlist in OpenSTA
      - read without a warning, every driver annotated except 37
        outputs that drive no load (unused adder carries and sums)
@@ -159,10 +168,11 @@ on any fault. On the release run it passed all 34 items.
        in the model fails
      - see the table below
    * - ``make handoff-bad``
-     - all eight faults reported (empty trunk plan, missing FF SPEF, Liberty
+     - all nine faults reported (empty trunk plan, missing FF SPEF, Liberty
        cut short, an SDC naming a missing pin, the LEF before the notch was
        cut and with a pin renamed, a fast model that is the slow one
-       renamed, a GDS pin label renamed)
+       renamed, a GDS pin label renamed, a GDS shape in the notch), and the
+       two faults of the scratch top below
 
 The models against flat timing, model minus flat over the 118 data ports,
 the reset inputs left out:
@@ -198,20 +208,122 @@ optimistic. A fast model that was the slow one renamed, as a session with
 both corners loaded would write it, read up to 164.7 ps better on hold
 than flat timing (``make handoff-bad``).
 
+A scratch top
+-------------
+
+``make handoff`` then places the block on an empty top, as the SoC would
+(``flow/top_route.py`` and ``flow/top_route.tcl``). The top is a 403.2 x
+259.2 um die with the platform's tracks and the block at (57.6, 57.6). It
+has one port per signal pin, 8 um out from the pin on the pin's layer, so
+the sample, clock and reset ports lie inside the notch facing their pins,
+the ring ports below the south edge and the status and scan ports west of
+the west edge. Each session is judged by ``flow/top_route.py judge``, which
+fails on a result it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - pass condition
+     - result
+   * - the router: global and detailed route on M2 to M7
+     - no global overflow; no detailed-route violation; every signal net
+       traced through its wires and vias from its port to the block's pin;
+       every M9 shape of ``VDD`` and ``VSS`` free of obstructions on M9
+       and above
+     - no overflow, no violation, 123 of 123 nets, 24 VDD and 24 VSS
+       shapes free
+   * - OpenROAD's global router, with the block one row higher at (57.6,
+       57.87), where the integration notes ask for that router
+     - no global overflow
+     - no overflow
+   * - OpenROAD's legalizer: 66 flops, one before each sample input,
+       started 8 um out from the pins, with the abstract as it is
+     - recorded, not judged
+     - 0 of 66 inside the notch, none over the L
+   * - the same with the L on an overlap layer in copies of both LEFs
+     - every flop inside the notch, none over the L, ``check_placement``
+       passes
+     - 66 of 66 inside the notch, none over the L, legal
+
+Release 1.0's abstract failed the router's session on three conditions
+(run 20): one spacing violation where two of its obstruction rectangles
+met 6 nm from ``stat_overflow``, and all 48 supply shapes under
+obstructions. At (57.6, 57.6) OpenROAD's global router overflows 41 times,
+on the 33 nets of the notch's south edge, with either abstract. Run 20
+traces that to the router's rule for the side a block pin faces, and shows
+that no shape of the abstract changes it.
+
+``make handoff-bad`` also feeds the scratch top an abstract whose
+obstructions close in to 10 nm of ``smp_data[40]`` (2 detailed-route
+violations, fails), and a routed top with the wires of ``smp_data[40]``
+removed (that net not routed, fails). ``make top-pictures`` draws
+OpenROAD's congestion map at the notch's inner corner and the front-end
+flops placed in the notch.
+
+The GDS against the abstract
+----------------------------
+
+The GDS read-back also holds every drawn shape on M1 to M9, flattened
+through the cells, to the L and to the LEF: each must lie inside the L and,
+on its own layer, under an obstruction or a pin, and no layer may hold a
+shape in the notch. The metal is drawn on datatype 0 and, for the pins, 251.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - outside the L
+     - outside obstructions and pins
+   * - M1
+     - 1,663,546
+     - 0
+     - 0
+   * - M2
+     - 813,197
+     - 0
+     - 0
+   * - M3
+     - 578,422
+     - 0
+     - 0
+   * - M4
+     - 213,620
+     - 0
+     - 0
+   * - M5
+     - 108,861
+     - 0
+     - 0
+   * - M6
+     - 38,409
+     - 0
+     - 0
+   * - M7
+     - 15,998
+     - 0
+     - 0
+   * - M8
+     - 859
+     - 0
+     - 0
+   * - M9
+     - 510
+     - 0
+     - 0
+
+All 46 layer and datatype pairs of the GDS are clear of the notch. A copy
+with a 1 um square drawn on M3 in the notch fails on both counts
+(``make handoff-bad``).
+
 Not read back
 -------------
 
-- Routing at the top. One global route of a scratch top with the block
-  alone, tried by hand and not part of the target, overflowed in the
-  routing cells that hold the pins on the notch's south edge
-  (``smp_data[63:32]`` and ``rst_smp_n`` on M5), which lie mostly inside the block's
-  obstructions: 6,133 overflows, on those nets only. A second try with the
-  routing grid's origin moved onto the notch's edges gave the same count.
-  It was not traced further, and detailed routing at a top was not tried.
-- The GDS against the LEF beyond the pins and the extent: the
-  obstructions were not compared with the drawn metal.
 - Timing of the flat netlist with the SPEF views at a top with the SoC's
   wiring. ``make final-timing`` times the netlist with sign-off's SPEF and
   with the router's own, one mode and corner a session, in the block alone.
-- DRC of the top. The memories stay empty cells in the GDS, since the
-  platform draws no layout for them.
+- DRC of the top beyond the detailed router's own checks on the scratch
+  top. The memories stay empty cells in the GDS, since the platform draws
+  no layout for them.
+- The front-end flops on the scratch top were placed, not routed.

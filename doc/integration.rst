@@ -8,8 +8,10 @@ and the front end takes the notch, the northeast quarter of 131.22 x
 southwest corner. Samples enter at the notch's inner corner, the register
 ring and its clock on the south edge, and the status flags and scan ports on
 the west edge. The figures below that are marked as measured come from the
-routed block of run 19, the release run of release 1.0 in a clean clone of
-commit ec06496 (run records in ``runs/``). The others are budgets.
+routed block of run 21, the release run of release 1.0.1 in a clean clone of
+commit c79d510 (run records in ``runs/``). The layout is that of release 1.0
+(run 19), and every figure of run 19 came out the same. The others are
+budgets.
 
 Pins and the notch
 ------------------
@@ -34,6 +36,62 @@ The sample pins lie within about 10 um of the inner corner, so the front
 end should drive them from the southwest corner of its area. The block uses M1 to
 M7 for signals and M8 and M9 for its power mesh, so the SoC routes nothing
 over it.
+
+Each signal pin is 0.096 um deep on its layer (M5 on horizontal edges, M4
+on the west edge, M6 on the notch's west edge). The abstract leaves an
+opening in the obstruction of the pin's own layer, from the pin to the
+outline and 0.072 um wider than the pin on each side, so a wire can land on
+the pin square to the edge. We routed a scratch top with one port 8 um out
+from each pin (``make handoff``). The router reached all 123 pins with no
+global overflow and no detailed-route violation, and OpenROAD's detailed
+router did the same.
+
+OpenROAD's global router needs care at the notch. It takes the side that a
+block pin faces from the nearest side of the block's bounding box, which for
+the pins on the notch's south edge, at half the block's height, is the south
+side, and it starts their routes at the pins' inner end. Where a boundary of
+its routing cells (0.57 um from the die's origin on this platform) lies less
+than a pin's depth (0.096 um) below the notch's south edge, those routes
+start in cells that lie wholly under the block's obstructions and overflow,
+about one place in six. The same holds for the notch's west edge when a
+boundary lies less than 0.048 um left of it. Detailed routing still reaches
+every pin. With that router, place the block so that neither holds. At
+(57.6, 57.6) on the scratch top the south edge is 0.09 um above a boundary
+and 41 routes overflow, and one row higher, at (57.6, 57.87), none do. The
+router of this project routes every place we tried without overflow.
+
+Front end in the notch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's technology LEF has no overlap layer, so the abstract's size
+is the bounding box of the L, and a legalizer that knows only that box
+keeps standard cells out of the notch. On the scratch top, 66 flops started
+beside the sample pins were all moved out of the notch by OpenROAD's
+legalizer (0 of 66 inside). To place the front end there, the SoC gives the
+block its real footprint:
+
+#. Add an overlap layer to the SoC's copy of the technology LEF:
+   ``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``.
+#. Add the L to the block's obstructions on that layer, as its two
+   rectangles (0, 0) to (262.44, 65.61) and (0, 65.61) to (131.22, 131.22).
+#. Keep the standard-cell rows over the notch, and legalize as usual.
+
+With these, OpenROAD's legalizer placed all 66 flops inside the notch, none
+over the L, and ``check_placement`` passed (``make handoff``, which writes
+both LEF copies into ``build/handoff/work/top/front_end_overlap/``).
+
+.. figure:: images/top_front_end.png
+   :width: 100%
+
+   The notch's inner corner on the scratch top, with the block's M5
+   obstructions (the openings of the south-edge pins show along the edge)
+   and the 66 front-end flops legalized in the notch; drawn by
+   ``make top-pictures`` from the views of run 19 with the new abstract.
+ The
+layout tool of this project ignored the overlap footprint in the same test.
+The front-end flops were placed but not routed, and neither top-level timing
+with the SoC's wiring nor top-level DRC beyond the detailed router's own
+checks was run.
 
 Clocks
 ------
@@ -68,7 +126,7 @@ uncertainty on both.
 Inside the block, ``clk_smp`` runs from its pin at the inner corner through
 a trunk to one gate per region. The budget is 350 ps of insertion at SS to
 every sink, with 80 ps of skew. The port registers of ``clk_smp`` are
-balanced to within 25 ps of one target. On the routed block (run 19) the
+balanced to within 25 ps of one target. On the routed block (run 21) the
 largest insertion was 302.2 ps at SS and 180.3 ps at FF, the largest skew
 36.8 ps at SS and 20.0 ps at FF, and the 68 port registers lay within
 17.1 ps of each other at SS around a mean of 276.1 ps, and within 11.2 ps
@@ -89,7 +147,7 @@ Trunk plan
 beside its inner corner, and runs in a trunk to the six regional clock gates
 (ICGx2, all six in LVT). The table gives each gate's cell and place, and the
 insertion delay and skew over the sinks behind it at the slow (SS) and fast
-(FF) corners of run 19, with extracted parasitics. ``make handoff`` wrote it
+(FF) corners of run 21, with extracted parasitics. ``make handoff`` wrote it
 (``flow/handoff.py trunk``, the same figures as ``trunk.txt``). UNGATED is
 the 58 ``clk_smp`` sinks behind no regional gate, and the last row the
 ``clk_ring`` tree behind its delay line.
@@ -181,7 +239,7 @@ Hold margin
 In flat timing at the SoC, hold inside the block reads a few ps worse than
 in the block alone. The block keeps 10 ps of hold slack at FF in both modes
 for that, derived in the Solano-TME specification, section Hold margin for
-the SoC. It holds for port paths too. Measured on run 19, the worst hold
+the SoC. It holds for port paths too. Measured on run 21, the worst hold
 slack at FF is +10.5 ps in both modes, at TT +19.0 ps and at SS +31.4 ps.
 
 Port timing
@@ -189,7 +247,7 @@ Port timing
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin: at the clock pin the front end may
-launch that much later. In run 19 that mean is 276.1 ps at SS and 166.1 ps
+launch that much later. In run 21 that mean is 276.1 ps at SS and 166.1 ps
 at FF for ``clk_smp``. The SDC views carry the reference as
 ``-reference_pin`` to the port register nearest the mean at every corner.
 The timing models count from the clock pins and carry the insertion in
@@ -312,12 +370,17 @@ written out to ``signoff/solano_tme.bumps.toml``):
 - no drop in the SoC's grid above the bumps, and every bump at the same
   voltage.
 
+The 24 VDD and 24 VSS straps on M9 are the supply pins of the LEF. The
+abstract leaves them free of obstructions and obstructs no layer above M9,
+where the block draws nothing, so the SoC can drop its vias anywhere on
+them.
+
 The static IR drop budget is 3% on each rail at the workload's power,
 measured from the feed points, with 3.0 mW for each 256x64 memory and
 1.8 mW for each 256x32 memory. The block is one level and uses the whole 3%
 itself, so the SoC's drop up to the bumps is outside it. With the bump map
 of ``signoff/solano_tme.bumps.toml`` the routed block dropped 0.91% on VDD
-and 1.73% on VSS (measured, run 19), at 30.6 mW for the workload at TT. Both
+and 1.73% on VSS (measured, run 21), at 30.6 mW for the workload at TT. Both
 figures rest on the memories' typical views and are estimates. A different
 bump map from the SoC needs the drop measured again.
 
@@ -332,7 +395,8 @@ Hand-off views
    * - GDS
      - the routed block with its memories
    * - LEF
-     - the L outline, pins and routing obstructions up to M9
+     - the bounding box, the pins, and obstructions over the L up to M9
+       with an opening around each signal pin and over each supply strap
    * - Liberty
      - timing models of modes ``func`` and ``shift`` at SS, TT and FF,
        written one corner at a time

@@ -19,3 +19,4 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 18-closure-signoff,54047,final (empty build),0.058,0.000,0.010,0,0,8888,51.7,5164,18-closure-signoff.rst
 19-release,54047,final (empty build; release),0.058,0.000,0.010,0,0,8888,51.7,4994,19-release.rst
 20-scratch-top,54047,scratch top routed with the views of run 19,,,,,,,,,20-scratch-top.rst
+21-release-1.0.1,54047,final (empty build; release),0.058,0.000,0.010,0,0,8888,51.7,4987,21-release-1.0.1.rst
