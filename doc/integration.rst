@@ -87,8 +87,9 @@ both LEF copies into ``build/handoff/work/top/front_end_overlap/``).
    obstructions (the openings of the south-edge pins show along the edge)
    and the 66 front-end flops legalized in the notch; drawn by
    ``make top-pictures`` from the views of run 19 with the new abstract.
- The
-layout tool of this project ignored the overlap footprint in the same test.
+
+The layout tool of this project ignored the overlap footprint in the same
+test.
 The front-end flops were placed but not routed, and neither top-level timing
 with the SoC's wiring nor top-level DRC beyond the detailed router's own
 checks was run.
