@@ -44,7 +44,7 @@ outline and 0.072 um wider than the pin on each side, so a wire can land on
 the pin square to the edge. We routed a scratch top with one port 8 um out
 from each pin (``make handoff``). The router reached all 123 pins with no
 global overflow and no detailed-route violation, and OpenROAD's detailed
-router did the same.
+router did the same (run 20).
 
 OpenROAD's global router needs care at the notch. It takes the side that a
 block pin faces from the nearest side of the block's bounding box, which for
@@ -89,10 +89,9 @@ both LEF copies into ``build/handoff/work/top/front_end_overlap/``).
    ``make top-pictures`` from the views of run 19 with the new abstract.
 
 The layout tool of this project ignored the overlap footprint in the same
-test.
-The front-end flops were placed but not routed, and neither top-level timing
-with the SoC's wiring nor top-level DRC beyond the detailed router's own
-checks was run.
+test (run 20). The front-end flops were placed but not routed, and neither
+top-level timing with the SoC's wiring nor top-level DRC beyond the detailed
+router's own checks was run.
 
 Clocks
 ------
