@@ -15,7 +15,8 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # SHARED RESULTS
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/solano_tme.v
 SYNTH_SDC := constraints/func.sdc
@@ -32,6 +33,18 @@ $(SYNTH_NETLIST): design.json tools/synth.tcl $(SYNTH_SDC) $(wildcard rtl/*.sv)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
 	set -o pipefail; $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 		$(SYNTH_DIR) $(THREADS) $(SYNTH_DIR)/files.txt $(SYNTH_SDC) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# SYNTHESIS OF THE PATCHED RTL
+# The released settings, on the copy that flow/patch.mk patches
+PATCH_SYNTH_DIR := $(PATCH_DIR)/synth
+PATCH_SYNTH_NETLIST := $(PATCH_SYNTH_DIR)/solano_tme.v
+PATCH_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PATCH_DESIGN)"))["files"]))')
+
+$(PATCH_SYNTH_NETLIST): $(PATCH_STAMP) $(PATCH_DESIGN) tools/synth.tcl $(SYNTH_SDC)
+	rm -rf $(PATCH_SYNTH_DIR) && mkdir -p $(PATCH_SYNTH_DIR)
+	printf '%s\n' $(PATCH_RTL_FILES) > $(PATCH_SYNTH_DIR)/files.txt
+	set -o pipefail; $(SYNTH) --run-record $(PATCH_SYNTH_DIR)/run.json tools/synth.tcl \
+		$(PATCH_SYNTH_DIR) $(THREADS) $(PATCH_SYNTH_DIR)/files.txt $(SYNTH_SDC) 2>&1 | tee $(PATCH_SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
 empty :=
@@ -63,7 +76,7 @@ equiv-placed: $(SYNTH_NETLIST)
 # against offset_inject register by register. The whole-block check of the
 # final netlist left the product registers of this unit undecided.
 OFFSET_NETLIST ?= $(BUILD)/flow/final/$(TOP).v
-OFFSET_DIR := $(BUILD)/equiv-offset
+OFFSET_DIR ?= $(BUILD)/equiv-offset
 OFFSET_BAD_DIR := $(BUILD)/equiv-offset-bad
 OFFSET_LANES := 0 1 2
 
