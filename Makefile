@@ -10,8 +10,15 @@ THREADS ?= 4
 
 all: place
 
+# The release 1.1 patch and its results, which flow/patch.mk builds
+PATCH_DIR := $(BUILD)/patch
+PATCH_SRC := $(PATCH_DIR)/src
+PATCH_STAMP := $(PATCH_SRC)/applied
+PATCH_DESIGN := eco/design.json
+
 include tools/tools.mk
 include flow/flow.mk
+include flow/patch.mk
 -include tb/bench.mk
 -include model/model.mk
 -include formal/formal.mk
@@ -24,20 +31,39 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# From a clean checkout through the ECO to the GDS, then the whole sign-off
-# run and the project's own checks of what sign-off does not measure or
-# leaves to random cycles, then the flow's own final timing beside sign-off's. Every check runs even after
-# another fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout, release 1.0.1 through its ECO to the GDS, and the
+# release 1.1 patch on that database to its own GDS. Both configurations are
+# signed off side by side (one after the other with --record, since both
+# write runs/signoff.csv), then the project's own checks of what sign-off
+# does not measure or leaves to random cycles run on each, with the flow's
+# own final timing beside sign-off's. Every check runs even after another
+# fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+PATCH_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco
 SIGNOFF_ARGS ?=
+SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	> $(BUILD)/signoff/$(TOP).log 2>&1
+SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	> $(BUILD)/signoff/$(TOP)-eco.log 2>&1
 
-signoff: gds
+signoff: gds patch-gds
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	if [ -n "$(findstring --record,$(SIGNOFF_ARGS))" ]; then \
+	    $(SIGNOFF_RELEASED) || status=1; \
+	    $(SIGNOFF_PATCHED) || status=1; \
+	else \
+	    $(SIGNOFF_RELEASED) & released=$$!; \
+	    $(SIGNOFF_PATCHED) & patched=$$!; \
+	    wait $$released || status=1; \
+	    wait $$patched || status=1; \
+	fi; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(call FLOW_DB,final) CLOCK_REPORT_DIR=$(FLOW_DIR)/clock-report-final || status=1; \
 	$(MAKE) check-floorplan sim-four-state || status=1; \
 	$(MAKE) equiv-offset || status=1; \
 	$(MAKE) final-timing FINAL_TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) patch-checks || status=1; \
 	exit $$status

@@ -30,6 +30,12 @@ THREADS=${THREADS:-4}
 step signoff-function signoff run signoff/solano_tme.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j "$THREADS"
 
+# RELEASE 1.1 PATCH
+# The patched RTL, model and testbench, under the ECO configuration
+step patch-sources make patch-sources
+step signoff-patch-function signoff run signoff/solano_tme_eco.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-patch-function -j "$THREADS"
+
 # LAYOUT THROUGH PLACEMENT
 step place make place THREADS="$THREADS"
 step check-floorplan make check-floorplan THREADS="$THREADS"

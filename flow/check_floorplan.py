@@ -207,7 +207,7 @@ class Netlist:
         driver = self.driver(net)
         if driver and driver[0] == "PIN":
             source = driver[1]
-        elif driver and depth < 12:
+        elif driver and depth < 64:
             inst = driver[0]
             master = self.master(inst)
             follow = "CLK" if master.startswith("ICG") else "A" if BUFFER_PATTERN.match(master) else None

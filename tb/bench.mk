@@ -1,9 +1,12 @@
 # TESTBENCH
-BENCH_DIR := $(BUILD)/tb
-BENCH_RUNS := workload prbs_clean smp_reset ring_reset reset_pulse idle_sector overflow \
+# TB_DIR, DESIGN_JSON, BENCH_DIR and BENCH_RUNS name the patched copy for the
+# release 1.1 checks (flow/patch.mk).
+TB_DIR ?= tb
+BENCH_DIR ?= $(BUILD)/tb
+BENCH_RUNS ?= workload prbs_clean smp_reset ring_reset reset_pulse idle_sector overflow \
 	hold_clear freed_midsector ring_protocol tally_rmw bursts
-BENCH_MODELS := $(wildcard tb/models/*.sv)
-BENCH_SOURCES := tb/solano_tme_tb.sv tb/ring_host.svh
+BENCH_MODELS := $(wildcard $(TB_DIR)/models/*.sv)
+BENCH_SOURCES := $(TB_DIR)/solano_tme_tb.sv $(TB_DIR)/ring_host.svh
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/solano_tme_tb
 SMP_PERIOD_NS := 1.111
 VERILATOR ?= verilator
@@ -19,12 +22,12 @@ model-test:
 
 # VERILATOR RUNS
 # Long test processes compile quickly at -O1, which is also how sign-off builds them.
-$(BENCH_PROGRAM): design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_PROGRAM): $(DESIGN_JSON) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES)
 	rm -rf $(BENCH_DIR)/verilator && mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-		--output-groups $(THREADS) --output-split-cfuncs 1000 --top-module solano_tme_tb -Itb \
-		-Mdir $(BENCH_DIR)/verilator -o solano_tme_tb $(RTL_FILES) $(BENCH_MODELS) tb/solano_tme_tb.sv \
+		--output-groups $(THREADS) --output-split-cfuncs 1000 --top-module solano_tme_tb -I$(TB_DIR) \
+		-Mdir $(BENCH_DIR)/verilator -o solano_tme_tb $(RTL_FILES) $(BENCH_MODELS) $(TB_DIR)/solano_tme_tb.sv \
 		> $(BENCH_DIR)/verilate.log 2>&1 || { tail -20 $(BENCH_DIR)/verilate.log; exit 1; }
 	$(MAKE) -s -C $(BENCH_DIR)/verilator -f Vsolano_tme_tb.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 		> $(BENCH_DIR)/compile.log 2>&1 || { tail -20 $(BENCH_DIR)/compile.log; exit 1; }
@@ -44,12 +47,12 @@ sim: $(BENCH_PROGRAM)
 # FOUR-STATE RUNS
 # The simulator's own command line stands in tools/tools.mk as SIM_FOUR_STATE,
 # called with a top and a file list. A run's plusargs go into its file list.
-FOUR_STATE_FILES = +incdir+tb $(RTL_FILES) $(BENCH_MODELS)
+FOUR_STATE_FILES = +incdir+$(TB_DIR) $(RTL_FILES) $(BENCH_MODELS)
 
-sim-four-state: design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES) tb/four_state.sv
+sim-four-state: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES) $(TB_DIR)/four_state.sv
 	@test -n "$(SIM_FOUR_STATE)" || { echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1; }
 	mkdir -p $(BENCH_DIR)/four_state
-	printf '%s\n' $(FOUR_STATE_FILES) tb/four_state.sv > $(BENCH_DIR)/four_state/start_up.f
+	printf '%s\n' $(FOUR_STATE_FILES) $(TB_DIR)/four_state.sv > $(BENCH_DIR)/four_state/start_up.f
 	set -o pipefail; $(call SIM_FOUR_STATE,solano_tme_four_state_tb,$(BENCH_DIR)/four_state/start_up.f) \
 		> $(BENCH_DIR)/four_state/start_up.log 2>&1 || { tail -20 $(BENCH_DIR)/four_state/start_up.log; exit 1; }
 	grep -v '^- ' $(BENCH_DIR)/four_state/start_up.log | tail -1 | grep -qx 'BENCH PASS'
@@ -58,7 +61,7 @@ sim-four-state: design.json $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES) tb/fou
 	for run in $(BENCH_RUNS); do \
 		list=$(BENCH_DIR)/four_state/$$run.f; \
 		log=$(BENCH_DIR)/four_state/$$run.log; \
-		printf '%s\n' $(FOUR_STATE_FILES) tb/solano_tme_tb.sv +test=$$run +period_ns=$(SMP_PERIOD_NS) > $$list; \
+		printf '%s\n' $(FOUR_STATE_FILES) $(TB_DIR)/solano_tme_tb.sv +test=$$run +period_ns=$(SMP_PERIOD_NS) > $$list; \
 		$(call SIM_FOUR_STATE,solano_tme_tb,$$list) > $$log 2>&1; \
 		status=$$?; \
 		last=$$(grep -v '^- ' $$log | tail -1); \

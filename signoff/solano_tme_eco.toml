@@ -1,0 +1,143 @@
+include = ["signoff/solano_tme.limits.toml", "signoff/solano_tme.bumps.toml"]
+name = "solano_tme-eco"
+design = "eco/design.json"
+
+# The patch stage's own slack run reads the routed patch with -D layout=...
+[vars]
+layout = "build/patch/flow/final"
+
+[files]
+synth = "build/patch/synth/solano_tme.v"
+def = "$layout/solano_tme.def"
+gds = "build/patch/flow/final/solano_tme.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the reset_sync flops have no scan twin and keep their asynchronous set in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q*"]
+reason = "the ring request enters clk_smp through u_xing.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xing.ack_q*", "u_xing.ready_q*"]
+reason = "acknowledge and ready enter clk_ring through u_ring.u_ack_sync and u_ring.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q*", "u_ring.address_q*", "u_ring.wdata_q*"]
+reason = "held by the ring side while its request is high, and loaded by the clk_smp side only in the cycle that takes the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xing.rdata_q*"]
+reason = "held by the clk_smp side from before the acknowledge rises until the request falls, and loaded by the ring side when the synchronised acknowledge rises"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+# SHIFT MODE PORTS
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# POWER
+[power]
+mode = "func"
+
+# FROZEN
+# The ECO starts from release 1.0.1's final layout. Its except list names
+# the released cells that the patch removes, left without loads when their
+# ends moved onto the new cones, and the six flops it adds, whose clock
+# sinks are new (flow/eco_patch.py writes both lists to patch.json).
+[frozen]
+start = "build/flow/final/solano_tme.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_2054_",
+    "hold8310",
+    "rebuffer3572",
+    "rebuffer3573",
+    "rebuffer626",
+    "u_regs._0739_",
+    "u_regs._0740_",
+    "u_regs._0769_",
+    "u_regs._0770_",
+    "u_regs._0778_",
+    "u_regs._0779_",
+    "u_regs._0795_",
+    "u_regs._0796_",
+    "u_regs._0797_",
+    "u_regs._0829_",
+    "u_regs._0830_",
+    "u_seq._204_",
+    "u_seq._210_",
+    "u_tly[0].u_tally._1022_",
+    "u_tly[0].u_tally._1023_",
+    "u_tly[1].u_tally._1091_",
+    "u_tly[2].u_tally._1237_",
+    "u_tly[2].u_tally._1251_",
+    "u_regs.clear_lane_q[0]$_DFF_P_",
+    "u_regs.clear_lane_q[1]$_DFF_P_",
+    "u_regs.clear_lane_q[2]$_DFF_P_",
+    "u_seq.clear_lanes_q[0]$_DFF_P_",
+    "u_seq.clear_lanes_q[1]$_DFF_P_",
+    "u_seq.clear_lanes_q[2]$_DFF_P_",
+]
+reason = "release 1.1 lane clear: the removed cells computed the old ID bits, the old waiting flag and the old clear start of the tallies, and the added flops hold the lane requests and the lane mask"
+
+# ECO TARGETS
+# Set from the patch's synthesized size: the patched cones hold 147 cells
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 294
