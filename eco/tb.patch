@@ -488,3 +488,14 @@
      finish_bench();
    end
  
+--- a/tb/four_state.sv
++++ b/tb/four_state.sv
+@@ -108,7 +108,7 @@
+     expect_idle("after reset");
+     reg_read(ADDR_ID, id);
+     lanes = $isunknown(id[7:0]) ? 2 : int'(id[7:0]);
+-    expect_known(ADDR_ID, 32'h5354_0100 | 32'(lanes), "ID");
++    expect_known(ADDR_ID, 32'h5354_0200 | 32'(lanes), "ID");
+     expect_known(ADDR_CTRL, 32'h0, "CTRL");
+     expect_known(ADDR_FLAGS, 32'h0, "FLAGS");
+     for (int polls = 0; polls < 100; polls++) begin

@@ -12,6 +12,8 @@ from pathlib import Path
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INV\w*_ASAP7")
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
+SCAN_BUFFER = "BUFx2_ASAP7_75t_R"
+SCAN_BUFFER_UM = 20.0
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7")
 DBU = 1000
 
@@ -490,6 +492,9 @@ def build_patch(old, new, places, plan, chain_count, ring_chain):
     lengths = {chain: len(flops_) for chain, flops_ in chains.items()}
     smp = [chain for chain in chains if chain != ring_chain]
     scan = stitch(old, chains, lengths, smp, flops, estimate, places)
+    for insert in scan:
+        if "buffer" in insert:
+            created_nets.add(insert["buffer"]["Y"])
 
     # DEAD CELLS
     new_loads = [(net, (name, pin)) for name, _, connections in instances for pin, net in connections.items()
@@ -507,6 +512,9 @@ def build_patch(old, new, places, plan, chain_count, ring_chain):
         touched |= set(connections.values())
     for flop in flops:
         touched |= {flop[pin] for pin in ("CLK", "SE", "D", "QN", "SI")}
+    for insert in scan:
+        if "buffer" in insert:
+            touched |= {insert["buffer"]["A"], insert["buffer"]["Y"]}
 
     return {
         "added_registers": added_registers, "ends": [f"{name}/{pin}" for name, pin, _, _ in ends],
@@ -551,6 +559,16 @@ def estimate_places(old, new, places, copied, added_registers, ends, mapped):
     return place
 
 
+def quiet_link(old, before, after):
+    """A link whose new wire loads no output of a lane's datapath: the flop
+    before it is outside the lanes' paths, or reaches the scan input through a
+    buffer of its own."""
+    if not before.startswith("u_lane["):
+        return True
+    net = old.instances[after][1]["SI"]
+    return old.driver.get(net, ("", ""))[0] != before
+
+
 def stitch(old, chains, lengths, smp, flops, estimate, places):
     """Each added flop goes into its own shortest clk_smp chain, at the link
     nearest to it, with the least added wire over all flops together."""
@@ -570,6 +588,8 @@ def stitch(old, chains, lengths, smp, flops, estimate, places):
                 before, after = members[index - 1], members[index]
                 if before not in places or after not in places:
                     continue
+                if not quiet_link(old, before, after):
+                    continue
                 cost = round(distance(places[before], spot) + distance(spot, places[after]) -
                              distance(places[before], places[after]), 6)
                 if best is None or cost < best[0]:
@@ -585,13 +605,20 @@ def stitch(old, chains, lengths, smp, flops, estimate, places):
         cost, index, before, after = best_links[flop["name"], chain]
         inserts.append({"flop": flop["name"], "chain": chain, "after": before, "before": after,
                         "added_um": round(cost, 1)})
-    # Inserted from the back of each chain, so earlier indices stay valid
-    for insert in inserts:
+    # A link longer than SCAN_BUFFER_UM starts with a buffer beside the flop
+    # before it, so that the long wire does not load that flop's functional
+    # output.
+    for number, insert in enumerate(inserts):
         members = chains[insert["chain"]]
         members.insert(members.index(insert["before"]), insert["flop"])
         lengths[insert["chain"]] += 1
         flop = next(item for item in flops if item["name"] == insert["flop"])
         flop["SI"] = old.instances[insert["before"]][1]["SI"]
+        if distance(places[insert["after"]], estimate[flop["name"]]) > SCAN_BUFFER_UM:
+            buffer = {"name": f"eco_scan_buffer_{number}", "A": flop["SI"], "Y": f"eco_scan_link_{number}",
+                      "place": places[insert["after"]]}
+            insert["buffer"] = buffer
+            flop["SI"] = buffer["Y"]
     return inserts
 
 
@@ -659,6 +686,14 @@ def write_tcl(patch, path):
         for pin, net in sorted(connections.items()):
             lines.append(f"eco_connect {tcl_name(name)} {pin} {tcl_name(net)}")
     lines.append("")
+    lines.append("# SCAN LINK BUFFERS")
+    for insert in patch["scan"]:
+        if "buffer" in insert:
+            buffer = insert["buffer"]
+            lines.append(f"eco_create {tcl_name(buffer['name'])} {SCAN_BUFFER}")
+            lines.append(f"eco_connect {tcl_name(buffer['name'])} A {tcl_name(buffer['A'])}")
+            lines.append(f"eco_connect {tcl_name(buffer['name'])} Y {tcl_name(buffer['Y'])}")
+    lines.append("")
     lines.append("# ADDED REGISTERS")
     for flop in patch["flops"]:
         lines.append(f"eco_create {tcl_name(flop['name'])} {SCAN_FLOP}")
@@ -691,6 +726,10 @@ def write_tcl(patch, path):
     for flop in patch["flops"]:
         x, y = patch["estimate"][flop["name"]]
         lines.append(f"lappend eco_placed [list {tcl_name(flop['name'])} {int(x * DBU)} {int(y * DBU)}]")
+    for insert in patch["scan"]:
+        if "buffer" in insert:
+            x, y = insert["buffer"]["place"]
+            lines.append(f"lappend eco_placed [list {tcl_name(insert['buffer']['name'])} {int(x * DBU)} {int(y * DBU)}]")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -750,7 +789,8 @@ def main():
           f"{len(patch['reconnect'])} ends reconnected")
     for insert in patch["scan"]:
         print(f"eco_patch: {insert['flop']} joins chain {insert['chain']} between {insert['after']} "
-              f"and {insert['before']} (+{insert['added_um']} um)")
+              f"and {insert['before']} (+{insert['added_um']} um" +
+              (", behind a buffer)" if "buffer" in insert else ")"))
     return 0
 
 

@@ -80,7 +80,8 @@ patch-gds: patch-final
 # The checks of make signoff, on the patched netlist, database, DEF, RTL and
 # testbench: scan shift through the restitched chains, clock figures, the
 # floorplan check on the final DEF, four-state runs of the patched bench,
-# the offset units' proof, and the flow's final timing beside sign-off's.
+# the offset units' proof, the flow's final timing beside sign-off's, and
+# the worst paths through the patch.
 PATCH_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; \
 	print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(PATCH_DESIGN)"))["bench"]["plusargs"]))')
 
@@ -98,9 +99,31 @@ patch-checks:
 	    BENCH_RUNS="$(PATCH_BENCH_RUNS)" || status=1; \
 	$(MAKE) equiv-offset OFFSET_NETLIST=$(PATCH_FINAL)/$(TOP).v OFFSET_DIR=$(PATCH_DIR)/equiv-offset || status=1; \
 	$(MAKE) final-timing FLOW_DIR=$(PATCH_FLOW) FINAL_TIMING_SIGNOFF=$(PATCH_SIGNOFF_OUT) || status=1; \
+	$(MAKE) patch-paths || status=1; \
 	exit $$status
 
 # The patched testbench in the simulator of the bench, run by run
 patch-sim: patch-sources
 	$(MAKE) sim DESIGN_JSON=$(PATCH_DESIGN) TB_DIR=$(PATCH_SRC)/tb BENCH_DIR=$(PATCH_DIR)/tb \
 	    BENCH_RUNS="$(PATCH_BENCH_RUNS)"
+
+# PATHS THROUGH THE PATCH
+# The worst setup and hold paths through the copied cells, and from and to
+# the added flops, in each mode at SS and FF, from sign-off's extraction of
+# the patched layout, for the run record.
+PATCH_PATHS_DIR := $(PATCH_FLOW)/patch-paths
+
+.PHONY: patch-paths
+
+patch-paths:
+	test -f $(PATCH_SIGNOFF_OUT)/parasitics/SS.spef
+	rm -rf $(PATCH_PATHS_DIR) && mkdir -p $(PATCH_PATHS_DIR)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    $(PATCH_ENV) FUNC_SDC=constraints/$$mode.sdc FLOW_CORNERS=$$corner TIMING_MODE=$$mode \
+	    FLOW_INPUT_DB=$(call PATCH_DB,final) TIMING_SPEF=$(PATCH_SIGNOFF_OUT)/parasitics/SS.spef \
+	    TIMING_DIR=$(PATCH_PATHS_DIR) $(LAYOUT) flow/patch_paths.tcl > $(PATCH_PATHS_DIR)/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(PATCH_PATHS_DIR)/*.log; exit 1; fi
+	! grep -l -E '^(\[?ERROR|Error:)' $(PATCH_PATHS_DIR)/*.log
+	cat $(PATCH_PATHS_DIR)/*_SS.txt $(PATCH_PATHS_DIR)/*_FF.txt
