@@ -77,13 +77,14 @@ check-stage-bad: $(SYNTH_NETLIST)
 # SCAN SHIFT
 # The check takes the newest of the routed and the placed netlist unless
 # NETLIST names another, and builds neither.
-SCAN_SHIFT_DIR := $(BUILD)/scan-shift
+SCAN_SHIFT_DIR ?= $(BUILD)/scan-shift
+STITCH_REPORT ?= $(FLOW_DIR)/5_gpl/scan_chains.txt
 SCAN_SHIFT_NETLIST = $(or $(NETLIST),$(firstword $(shell ls -t $(FLOW_DIR)/final/$(TOP).v $(PLACED_NETLIST) 2>/dev/null)),$(PLACED_NETLIST))
 SCAN_SHIFT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 SCAN_SHIFT = $(PYTHON) flow/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) \
 	--simulator '$(call SIM_FOUR_STATE,{top},{files})' --kit-models $(SCAN_SHIFT_MODELS) \
 	--models tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
-	--stitch-report $(FLOW_DIR)/5_gpl/scan_chains.txt
+	--stitch-report $(STITCH_REPORT)
 
 .PHONY: scan-shift scan-shift-bad
 
@@ -243,9 +244,12 @@ check-route-bad: route
 # copy, and note the flat slack through each port for the check. A missed
 # clock target is written into the trunk plan, and only a figure that cannot
 # be computed (exit 2) stops the hand-off.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_DB := $(call FLOW_DB,final)
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_FINAL := $(HANDOFF_FLOW)/final
+HANDOFF_DB := $(HANDOFF_FINAL)/$(TOP).odb
+HANDOFF_DEF := $(HANDOFF_FINAL)/$(TOP).def
 HANDOFF_INPUTS := $(HANDOFF_DB) flow/config.tcl flow/stage.py flow/handoff.tcl
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -261,7 +265,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 STA ?= sta
 HANDOFF_CHECK = python3 flow/handoff.py check --views $(HANDOFF_VIEWS) --liberty $(HANDOFF_LIBERTY) \
 	--constraints $(HANDOFF_CONSTRAINTS) --abstract $(TOP).lef --netlist $(TOP).v --gds $(TOP).gds \
-	--spef $(HANDOFF_SPEF) --models $(HANDOFF_MODELS) --def $(FINAL_DEF) \
+	--spef $(HANDOFF_SPEF) --models $(HANDOFF_MODELS) --def $(HANDOFF_DEF) \
 	--tech-lef $(TECH_LEF) --site-lef $(CELL_LEF) \
 	--tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --cell-libs $(SS_LIBS) $(MACRO_LIBS) \
 	--sta $(STA) --openroad $(OPENROAD) --python $(GDS_PYTHON)
@@ -289,14 +293,14 @@ endef
 
 # The route of the block's LEF $(2) in folder $(1), judged under label $(3)
 define top_route
-	python3 flow/top_route.py prepare --lef $(2) --netlist $(HANDOFF_DIR)/$(TOP).v --def $(FINAL_DEF) --out $(1)
+	python3 flow/top_route.py prepare --lef $(2) --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DEF) --out $(1)
 	-$(call top_session,$(1),$(TECH_LEF),$(2),$(LAYOUT))
 	python3 flow/top_route.py judge --dir $(1) --log $(1)/top_route.log --lef $(2) --tech-lef $(TECH_LEF) \
 	    --label $(3) --report $(1)/judge.txt
 endef
 
 define top_front_end
-	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v --def $(FINAL_DEF) \
+	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DEF) \
 	    --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/$(1)
 	$(call top_session,$(TOP_WORK)/$(1),$(2),$(3),$(OPENROAD) -no_splash -exit)
 	python3 flow/top_route.py judge --front-end $(4) --dir $(TOP_WORK)/$(1) --log $(TOP_WORK)/$(1)/top_route.log \
@@ -309,12 +313,12 @@ endef
 .PHONY: top-pictures
 top-pictures: handoff
 	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --def $(FINAL_DEF) --out $(TOP_WORK)/picture
+	    --def $(HANDOFF_DEF) --out $(TOP_WORK)/picture
 	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_WORK)/picture TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    BLOCK_LEF=$(HANDOFF_DIR)/$(TOP).lef TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	    CONGESTION_PICTURE=doc/images/top_congestion.png $(OPENROAD) -gui -no_splash -exit flow/top_route.tcl
 	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --def $(FINAL_DEF) --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/picture_front_end
+	    --def $(HANDOFF_DEF) --front-end --footprint --tech-lef $(TECH_LEF) --out $(TOP_WORK)/picture_front_end
 	QT_QPA_PLATFORM=offscreen TOP_DIR=$(TOP_WORK)/picture_front_end TECH_LEF=$(TOP_WORK)/picture_front_end/tech_overlap.lef \
 	    CELL_LEF=$(CELL_LEF) BLOCK_LEF=$(TOP_WORK)/picture_front_end/block_overlap.lef \
 	    TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl FRONT_END_PICTURE=doc/images/top_front_end.png \
@@ -346,9 +350,25 @@ define handoff_boundary
 
 endef
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-views handoff-bad
 
-handoff: gds
+# Release 1.1 ships the patched layout's views. Release 1.0.1's views are
+# written from the rebuilt release database in the same run, and the
+# patched abstract and timing models are held against them
+# (flow/view_compare.py), with the model differences that the patch explains
+# listed in eco/model_differences.json.
+HANDOFF_RELEASED := $(BUILD)/handoff-1.0.1
+VIEW_COMPARE = python3 flow/view_compare.py --lef $(TOP).lef --liberty $(HANDOFF_LIBERTY) \
+	--explained eco/model_differences.json
+
+handoff: gds patch-gds
+	$(MAKE) handoff-views HANDOFF_FLOW=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_RELEASED)
+	$(MAKE) handoff-views HANDOFF_FLOW=$(PATCH_FLOW) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(VIEW_COMPARE) --released $(HANDOFF_RELEASED) --patched $(HANDOFF_DIR) --report $(HANDOFF_WORK)/compare.txt
+
+# The views of one final database, HANDOFF_FLOW/final, in HANDOFF_DIR
+handoff-views:
+	test -f $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).lef trunk.txt)
 	$(call handoff_session,func,slow,$(SYNTH_SDC),HANDOFF_SPEF=$(HANDOFF_WORK)/func/$(TOP).spef \
@@ -357,18 +377,18 @@ handoff: gds
 	    HANDOFF_MODE_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_boundary,$(mode)))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
-	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/func_ss/abstract.lef --def $(FINAL_DEF) \
+	python3 flow/handoff.py lef --raw $(HANDOFF_WORK)/func_ss/abstract.lef --def $(HANDOFF_DEF) \
 	    --tech-lef $(TECH_LEF) --out $(HANDOFF_DIR)/$(TOP).lef
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	cp $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).v $(HANDOFF_DIR)/
 	$(MAKE) clock-measure CLOCK_DB=$(HANDOFF_DB) CLOCK_REPORT_DIR=$(HANDOFF_WORK)/clock-report
 	$(CLOCK_JUDGE) $(HANDOFF_WORK)/clock-report --targets $(CLOCK_TARGETS); test $$? -le 1
 	python3 flow/handoff.py trunk --report $(HANDOFF_WORK)/clock-report/clock_report.json \
-	    --plan $(FLOW_DIR)/2_floorplan/plan.json --def $(FINAL_DEF) --out $(HANDOFF_DIR)/trunk.txt \
+	    --plan $(FLOW_DIR)/2_floorplan/plan.json --def $(HANDOFF_DEF) --out $(HANDOFF_DIR)/trunk.txt \
 	    --table $(HANDOFF_WORK)/trunk_table.rst
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.txt
 	$(call top_route,$(TOP_WORK)/route,$(HANDOFF_DIR)/$(TOP).lef,route)
 	python3 flow/top_route.py prepare --lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --def $(FINAL_DEF) --open-router-place --out $(TOP_WORK)/open_global
+	    --def $(HANDOFF_DEF) --open-router-place --out $(TOP_WORK)/open_global
 	-GLOBAL_ONLY=1 $(call top_session,$(TOP_WORK)/open_global,$(TECH_LEF),$(HANDOFF_DIR)/$(TOP).lef,$(OPENROAD) -no_splash -exit)
 	python3 flow/top_route.py judge --global-only --dir $(TOP_WORK)/open_global --log $(TOP_WORK)/open_global/top_route.log \
 	    --lef $(HANDOFF_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --label open_global --report $(TOP_WORK)/open_global/judge.txt
@@ -382,7 +402,9 @@ handoff: gds
 # is the slow one renamed, as a session with both corners loaded would write
 # it, and a GDS with one pin label renamed and a shape drawn in the notch.
 # The scratch top must fail on an abstract whose obstructions close in on one
-# pin, and on a routed top with one net's wiring removed.
+# pin, and on a routed top with one net's wiring removed. The comparison with
+# release 1.0.1's views must fail on an abstract with one pin moved and on a
+# fast model with one delay table 5% slower.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
@@ -411,7 +433,7 @@ handoff-bad: handoff
 	grep -q '^FAIL $(TOP).gds on an empty top: 30/0: 1 area and 0 texts in the notch' $(HANDOFF_BAD)/check.txt
 	python3 tests/cases/plant_pin_obstruction.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_BAD)/planted.lef 'smp_data[40]'
 	python3 flow/top_route.py prepare --lef $(HANDOFF_BAD)/planted.lef --netlist $(HANDOFF_DIR)/$(TOP).v \
-	    --def $(FINAL_DEF) --out $(HANDOFF_BAD)/top_planted
+	    --def $(HANDOFF_DEF) --out $(HANDOFF_BAD)/top_planted
 	-$(call top_session,$(HANDOFF_BAD)/top_planted,$(TECH_LEF),$(HANDOFF_BAD)/planted.lef,$(LAYOUT))
 	python3 flow/top_route.py judge --dir $(HANDOFF_BAD)/top_planted --log $(HANDOFF_BAD)/top_planted/top_route.log \
 	    --lef $(HANDOFF_BAD)/planted.lef --tech-lef $(TECH_LEF) --label planted \
@@ -423,6 +445,16 @@ handoff-bad: handoff
 	    --lef $(HANDOFF_DIR)/$(TOP).lef --tech-lef $(TECH_LEF) --label cut --report $(HANDOFF_BAD)/top_cut/judge.txt; \
 	    test $$? -eq 1
 	grep -q '^FAIL 1 nets not routed from their port to the block.s pin: smp_data\[40\]$$' $(HANDOFF_BAD)/top_cut/judge.txt
+	mkdir -p $(HANDOFF_BAD)/compare
+	for view in $(filter-out $(TOP)_func_ff.lib,$(HANDOFF_LIBERTY)); do \
+	    ln -sf $$(realpath $(HANDOFF_DIR)/$$view) $(HANDOFF_BAD)/compare/$$view; done
+	python3 tests/cases/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_BAD)/compare/$(TOP).lef 'smp_data[40]'
+	python3 tests/cases/change_liberty_arc.py $(HANDOFF_DIR)/$(TOP)_func_ff.lib $(HANDOFF_BAD)/compare/$(TOP)_func_ff.lib \
+	    stat_done
+	$(VIEW_COMPARE) --released $(HANDOFF_RELEASED) --patched $(HANDOFF_BAD)/compare \
+	    --report $(HANDOFF_BAD)/compare/compare.txt; test $$? -eq 1
+	grep -q '^FAIL $(TOP).lef: pin smp_data\[40\] differs' $(HANDOFF_BAD)/compare/compare.txt
+	grep -q '^FAIL $(TOP)_func_ff.lib: stat_done clk_smp rising_edge ' $(HANDOFF_BAD)/compare/compare.txt
 
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off
