@@ -660,7 +660,9 @@ def sweep_dead(old, reconnect, scan, new_loads):
 
 # OUTPUT
 def tcl_name(name):
-    return "{" + name + "}"
+    """A name as the layout database holds it, where a bracket of an escaped
+    Verilog name carries a backslash, in braces."""
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
 
 def write_tcl(patch, path):
