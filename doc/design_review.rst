@@ -7,6 +7,8 @@ A second review of the plan worked through sweeps, read-out, resets and the
 ring, and its cases are rows S1 to S6. Row L1 was found by sign-off on the
 first routed layout, row H1 by the read-back of the hand-off views of
 release 1.0, and rows H2 and H3 by a route of those views at a scratch top.
+Rows E1 to E5 come from a review of the release 1.1 ECO plan, and row E6
+from sign-off on the first ECO layout.
 Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
@@ -286,6 +288,83 @@ none), and the test or run that covers it. A covering test stays
      - ``make handoff``: OpenROAD's global route of the scratch top with
        the block at such a place, one row higher.
      - passes: run 21, no overflow at (57.6, 57.87)
+
+   * - E1
+     - Release 1.1 plan. A lane-request flop behind ``u_cg_tally`` misses a
+       lane clear written with the block idle and ``CTRL.hold`` set: the
+       tally gate is shut, and the request is a one-cycle pulse that its
+       enable has no term for. A pending flop behind ``u_cg_ring`` is never
+       cleared when a waiting lane clear launches after a sweep, since no
+       access opens that gate, so the clear relaunches and no sweep starts
+       again.
+     - high
+     - The request flops stay in the register file behind ``u_cg_ring``,
+       which is open while the write is served, and the lane mask stands
+       in the sequencer on the free-running ``clk_smp``. In the tallies
+       only the released ``clearing`` flop takes its lane's bit.
+     - Bench runs ``lane_clear`` (every combination written idle under
+       hold) and ``lane_clear_collide`` (a lane clear behind a sweep, then
+       sweeps). Hand-made copies with either flop placement fail them.
+     - planned: the ECO sign-off run's bench check
+   * - E2
+     - Release 1.1 plan. The six new scan flops added to one chain make it
+       588 flops long against 582 and 583, and the floorplan check fails.
+     - medium
+     - Each new flop joins its own chain of 582, at the link with the
+       shortest detour. The chains then hold 582 or 583 flops.
+     - The floorplan check on the ECO's final DEF and the scan shift
+       through all 16 chains, in ``make patch-checks``.
+     - planned: the ECO sign-off run
+   * - E3
+     - Release 1.1 plan. The ECO configuration has no row in
+       ``runs/signoff.csv``, so the record check of the release run fails.
+     - medium
+     - The whole ECO configuration runs once with ``--record`` on the
+       final ECO layout, and that row is committed with the release commit
+       before the release run.
+     - The record check of the release run against that row.
+     - planned: the release run
+   * - E4
+     - Release 1.1 plan. Sign-off measures neither the abstract's equality
+       with release 1.0.1's nor the timing models' arcs against it, so
+       those targets would pass unchecked.
+     - medium
+     - ``cells_moved`` and ``cells_added`` are goals of the ECO
+       configuration. ``make handoff`` writes release 1.0.1's views from the
+       rebuilt database in the same run and holds the ECO's abstract and
+       models against them (``flow/view_compare.py``).
+     - ``make handoff``, and ``make handoff-bad`` with a moved pin and a
+       model table 5% slower.
+     - planned: the release run
+   * - E5
+     - Release 1.1 plan. The incremental route also moves neighbouring
+       wires and the clock trunk, and release 1.0.1's FF hold margin was
+       +10.5 ps against the 10 ps the SoC needs. A hold round over the
+       patch's own ends leaves a neighbour pushed under 10 ps unseen.
+     - high
+     - The ECO layout is timed as a whole from sign-off's extraction, both
+       modes at SS, TT and FF, and the released hold round mends every end
+       short of the margin.
+     - Sign-off's slack check and the final timing of the ECO layout.
+     - planned: the ECO sign-off run
+   * - E6
+     - First ECO layout. The released hold round inserts its buffers
+       before it locks the unchanged cells, and the insertion shifted 18
+       released cells along their rows, so ``cells_moved`` read 18 against
+       0 in sign-off's frozen check.
+     - high
+     - The ECO's hold round (``flow/eco_patch_hold.tcl``) locks every
+       placed cell before the repair, so that only the new buffers are
+       legalized. The released script is unchanged.
+     - Sign-off's frozen check and the ``cells_moved`` goal.
+     - passes: the frozen check of the second ECO layout, 0 cells moved
+
+The design review of the change itself, held before the patch was
+written, gave one reviewer with no part in it the requirements, the new
+rows of the Solano-TME interface and the ECO plan (Solano-TME release 1.1
+ECO). It worked the new collisions, both resets, the clock gates' enables,
+the chain balance and the frozen table through, partly in simulation, and
+reported no failing case, so it adds no row.
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for

@@ -8,11 +8,15 @@ writes into ``build/handoff/`` from the final database of the layout flow
 changes. It ends with a check that reads each view back as the SoC would,
 and ``make handoff-bad`` shows that this check fails on faulty copies.
 
-The views of release 1.0.1 come from the database of run 21, the release
-run (its record is in ``runs/``), made in a clean clone of commit c79d510.
-Its layout is that of release 1.0 (run 19); the abstract changed, and the
-scratch top and the GDS comparison below are new. The figures below come
-from run 21 unless another is named.
+Release 1.1 ships the views of the ECO's database (``build/patch/flow/final``),
+made from release 1.0.1's rebuilt database by ``make patch-gds`` (the
+Solano-TME release 1.1 ECO plan). ``make handoff`` writes them into
+``build/handoff/`` and, in the same run, release 1.0.1's views from the
+rebuilt release database into ``build/handoff-1.0.1/``, and holds the two
+sets against each other (below). Release 1.0.1's views came from the
+database of run 21, whose layout is that of release 1.0 (run 19). The
+figures below come from the release 1.1 ECO layout of run 23 unless another
+run is named.
 
 Views
 -----
@@ -277,31 +281,31 @@ shape in the notch. The metal is drawn on datatype 0 and, for the pins, 251.
      - outside the L
      - outside obstructions and pins
    * - M1
-     - 1,663,546
+     - 1,663,733
      - 0
      - 0
    * - M2
-     - 813,197
+     - 814,013
      - 0
      - 0
    * - M3
-     - 578,422
+     - 579,420
      - 0
      - 0
    * - M4
-     - 213,620
+     - 214,558
      - 0
      - 0
    * - M5
-     - 108,861
+     - 109,604
      - 0
      - 0
    * - M6
-     - 38,409
+     - 38,653
      - 0
      - 0
    * - M7
-     - 15,998
+     - 16,055
      - 0
      - 0
    * - M8
@@ -316,6 +320,42 @@ shape in the notch. The metal is drawn on datatype 0 and, for the pins, 251.
 All 46 layer and datatype pairs of the GDS are clear of the notch. A copy
 with a 1 um square drawn on M3 in the notch fails on both counts
 (``make handoff-bad``).
+
+Against release 1.0.1's views
+------------------------------
+
+A top placed and routed from release 1.0.1's abstract must stand with
+release 1.1, so ``flow/view_compare.py`` holds the ECO's abstract and
+timing models against release 1.0.1's, written in the same run:
+
+- The abstract must equal release 1.0.1's in its header, in every pin's
+  shapes and in every obstruction shape.
+- Every table of every arc of the six models must lie within 1% or 0.5 ps
+  of release 1.0.1's, at the index points that both tables share, or the
+  arc must be explained in ``eco/model_differences.json`` with a bound on
+  its change.
+
+The abstract came out equal: 125 pins and 367 obstruction shapes. Of the
+598 tables of each ``func`` model and 590 of each ``shift`` model, all lie
+within the bound but those of two scan inputs, whose wires the ECO did not
+move while its incremental route moved wires beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - largest change
+     - cause
+   * - ``scan_in[12]`` setup and hold, both modes
+     - +2.1 / -1.9 ps at SS, +0.9 / -0.8 ps at FF
+     - 0.35 fF more coupling on ``net3512`` (9.68 to 10.03 fF at SS)
+   * - ``scan_in[8]`` setup and hold, both modes
+     - +0.9 / -0.8 ps at SS, +0.6 ps at FF
+     - 0.20 fF more coupling on its path (0.12 fF on ``net3323``)
+
+``make handoff-bad`` gives the comparison an abstract with one pin moved
+by 0.072 um and a fast model with one delay table 5% slower, and it fails
+on both.
 
 Not read back
 -------------

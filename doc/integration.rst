@@ -13,6 +13,32 @@ commit c79d510 (run records in ``runs/``). The layout is that of release 1.0
 (run 19), and every figure of run 19 came out the same. The others are
 budgets.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a clear of one lane's tally (``COMMAND`` bits 1 to 3) and
+raises the ``ID`` version to 2. It came as a functional ECO on release
+1.0.1's routed database, so that a top placed and routed from release
+1.0.1's abstract stands. For the SoC:
+
+- Nothing changes at the ports. The abstract is equal to release 1.0.1's,
+  pin for pin and obstruction for obstruction, and the outline and pin
+  order are those of release 1.0.1.
+- The timing models match release 1.0.1's within 1% or 0.5 ps in every
+  table, but for three inputs whose wires lie beside wires that the ECO's
+  incremental route moved: ``scan_in[12]`` (up to 3.4 ps at SS),
+  ``scan_in[8]`` and ``smp_data[55]`` (under 0.9 ps). The SoC times the
+  block again with the release 1.1 models.
+- The register map gains ``COMMAND.clear_lane`` and the new ``ID`` value,
+  as the Solano-TME interface gives them.
+- Chains 0, 4, 6, 7, 13 and 14 are one flop longer (583), so each of them
+  now inverts. The SoC must regenerate its scan patterns; the chain table
+  is in the Solano-TME interface, section Scan.
+- The 10 ps hold margin at FF and the port budgets hold as before.
+
+The SoC must redo its scan patterns and its timing with the new models,
+and nothing else.
+
 Pins and the notch
 ------------------
 

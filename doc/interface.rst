@@ -304,8 +304,9 @@ registers are ignored, and ``COMMAND`` reads 0. All of these end ``DONE``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0100 + LANES
-     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES``
+     - 0x5354_0200 + LANES
+     - 31:16 0x5354, 15:8 version 2 (1 in release 1.0 and 1.0.1), 7:0
+       ``LANES``
    * - 0x0001
      - ``CTRL``
      - RW
@@ -326,7 +327,9 @@ registers are ignored, and ``COMMAND`` reads 0. All of these end ``DONE``.
      - ``COMMAND``
      - WO
      -
-     - 0 ``clear`` (write 1 to request a tally clear)
+     - 0 ``clear`` (write 1 to clear the tallies of every lane), 3:1
+       ``clear_lane`` (bit ``1 + i`` written 1 clears the tally of lane
+       ``i`` alone)
    * - 0x0005
      - ``SWEEPS``
      - RO
@@ -389,9 +392,15 @@ counters that stop at 0xFFFFFFFF:
    * - 224 to 255
      - track B cross-track error events
 
-A clear writes 0 to all counters of all lanes in 256 ``clk_smp``
-cycles. One runs after each ``clk_smp`` reset and one on ``COMMAND.clear``.
-No sweep starts while a clear runs or waits.
+A clear writes 0 to all 256 counters of each of its lanes in 256
+``clk_smp`` cycles, and leaves the counters of the other lanes unchanged.
+A clear of every lane runs after each ``clk_smp`` reset and on
+``COMMAND.clear``. ``COMMAND.clear_lane`` asks for a clear of the lanes
+whose bits are 1, and a bit of a lane that is not built is ignored. One write
+with several bits set asks for the union of their lanes. No sweep starts
+while a clear runs or waits, whatever its lanes. ``STATUS`` bit 6 is 1 while
+a clear of any lanes waits, and bit 5 while one runs. Lane clears came with
+release 1.1 (``ID`` version 2).
 
 Resets
 ------
@@ -451,17 +460,41 @@ Colliding requests
      - served between updates, ahead of the next queued item. Whether the
        value includes items still queued is free. The host reads with
        ``CTRL.hold`` set and no sweep running
-   * - ring read of a tally counter during a clear
+   * - ring read of a tally counter of a lane that a running clear clears
      - waits until the clear is over and returns 0
+   * - ring read of a tally counter of a lane that a running clear leaves
+     - served as if no clear ran, and the clear goes on
    * - ring read of a tally counter while a clear waits for a sweep
      - served between updates as above. The clear has not started
-   * - ``COMMAND.clear`` during a sweep
+   * - ``COMMAND.clear`` or ``COMMAND.clear_lane`` during a sweep
      - waits until the sweep is done (``STATUS`` bit 6), then runs. No sweep
        starts meanwhile
-   * - ``COMMAND.clear`` while a clear waits
-     - adds nothing
-   * - ``COMMAND.clear`` while a clear runs
-     - a second clear waits and runs after the first
+   * - ``COMMAND.clear`` or ``COMMAND.clear_lane`` while a clear waits
+     - its lanes join the waiting clear, which then runs once for the union.
+       A lane that already waits gains nothing. This holds up to and
+       including the ``clk_smp`` edge at which the waiting clear starts
+   * - ``COMMAND.clear`` or ``COMMAND.clear_lane`` while a clear runs,
+       whether of the same lanes or of others
+     - a second clear waits and runs after the first, for the lanes of the
+       request (and of any later one that joins it). The running clear keeps
+       its lanes
+   * - ``STATUS`` while lane clears wait or run
+     - bit 6 is 1 while a clear waits and bit 5 while one runs, until its
+       256th counter is written. With no sweep and no clear running, a
+       clear starts two ``clk_smp`` cycles after its write, so bit 6 is seen
+       only behind a sweep or a running clear, and a clear that waits behind
+       a running one shows both bits. ``STATUS`` does not tell which lanes a
+       clear holds
+   * - ``rst_smp_n`` while a lane clear waits or runs
+     - the lane clear is dropped, and the clear that follows the reset
+       clears every lane
+   * - ``rst_ring_n`` while a lane clear waits or runs
+     - the clear goes on and ends as without the reset. A ``COMMAND`` write
+       whose access the reset cancels has taken effect if the ``clk_smp``
+       side performed it (see Resets)
+   * - first access after a lane clear ends
+     - served normally. A read of a cleared lane returns 0 plus any item
+       counted since, and a read of another lane its count
    * - tally item while the lane's 8-entry queue is full
      - the item is lost, ``FLAGS.event_lost`` and ``stat_overflow`` are set.
        Of three items in one cycle the margin item enters first, then track
@@ -502,3 +535,26 @@ There are 16 chains, from ``scan_in[n]`` to ``scan_out[n]``. Chain 15 holds
 the ``clk_ring`` flops and chains 0 to 14 the ``clk_smp`` flops. A chain may
 invert its data. In mode ``func`` ``scan_en`` is 0 and ``scan_in`` is
 ignored.
+
+Release 1.1 added one flop to each of chains 0, 4, 6, 7, 13 and 14, so the
+chains and their polarity (the bit at ``scan_out[n]`` against the bit that
+entered ``scan_in[n]``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - polarity
+   * - 0 to 2, 4 to 10, 12 to 14
+     - 583
+     - inverted
+   * - 3, 11
+     - 582
+     - same
+   * - 15
+     - 160
+     - same
+
+In release 1.0 and 1.0.1, chains 0, 3, 4, 6, 7, 11, 13 and 14 held 582
+flops and kept the polarity, and the others held 583 and inverted.

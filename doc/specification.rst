@@ -397,6 +397,17 @@ is over and then returns 0.
 A clear requested while another waits adds nothing. One requested while a
 clear runs waits and runs after it.
 
+Release 1.1 adds clears of single lanes (``COMMAND`` bits 1 to 3) as a
+functional ECO on release 1.0.1's layout, and the rules above then hold
+for each lane's part of a clear. The sequencer keeps a mask of the lanes
+that the waiting clear holds beside the waiting flag, on the free-running
+``clk_smp``, and a request while a clear waits adds its lanes to the mask.
+Each tally's ``clearing`` flop takes its lane's bit at the start edge, so
+only those lanes clear, while every tally still pauses a ring read in that
+one cycle. The Solano-TME interface gives the register bits and the
+outcomes of colliding requests, and the Solano-TME release 1.1 ECO plan the
+registers and cones that change.
+
 Registers
 ---------
 
@@ -1196,7 +1207,9 @@ RTL freeze
 
 The RTL is frozen at commit 034a4d9, the last commit that changed ``rtl/``.
 Every later change to ``rtl/`` names, in its commit message, the report, the
-review row or the failing test that calls for it.
+review row or the failing test that calls for it. Release 1.1's change
+stays out of ``rtl/``: it is the patch ``eco/rtl.patch``, which ``make``
+applies to a copy, so that the frozen RTL still rebuilds release 1.0.1.
 
 The frozen outline is the one that the floorplan script derives from the
 synthesized area at 46% (see the run record of run 01). It is larger than

@@ -127,3 +127,20 @@ patch-paths:
 	if [ $$status -ne 0 ]; then tail -5 $(PATCH_PATHS_DIR)/*.log; exit 1; fi
 	! grep -l -E '^(\[?ERROR|Error:)' $(PATCH_PATHS_DIR)/*.log
 	cat $(PATCH_PATHS_DIR)/*_SS.txt $(PATCH_PATHS_DIR)/*_FF.txt
+
+# ECO PICTURE
+# The patch's cells over the released layout, for the release notes: copied
+# cone cells in red, added flops in purple, scan link buffers in orange, the
+# removed cells' places in blue and the three clock leaf nets that were routed
+# again in green.
+PATCH_PICTURE_CAPTION ?= Release 1.1 ECO on $(PATCH_FINAL)/$(TOP).def, drawn at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: patch-picture
+
+patch-picture: patch-gds
+	mkdir -p doc/images
+	$(PYTHON) flow/eco_picture.py --released-def $(FINAL_DEF) --patched-def $(PATCH_FINAL)/$(TOP).def \
+	    --patch $(PATCH_FLOW)/13_patch/patch.json --macro-size fakeram_256x64 16.72 42.0 \
+	    --macro-size fakeram7_256x32 8.36 42.0 \
+	    --clock-nets clknet_leaf_12__0981_ clknet_leaf_1__0980_ clknet_leaf_6_clk_free_tally4862 \
+	    --caption "$(PATCH_PICTURE_CAPTION)" --output doc/images/eco.png
