@@ -13,10 +13,16 @@ read_sdc $FUNC_SDC
 set_propagated_clock [all_clocks]
 
 # PATHS THROUGH THE PATCH
-# The copied cells and scan buffers carry the eco_ prefix, and the added flops
-# keep their RTL names.
+# The copied cells and scan buffers carry the eco_ prefix, which the released
+# layout's own hold buffers (eco_hold_*) share, and the added flops keep their
+# RTL names.
 set added [get_cells -quiet {u_regs.clear_lane_q* u_seq.clear_lanes_q*}]
-set copied [get_cells -quiet eco_*]
+set copied {}
+foreach cell [get_cells -quiet eco_*] {
+    if {![string match eco_hold_* [get_full_name $cell]]} {
+        lappend copied $cell
+    }
+}
 if {[llength $added] != 6 || [llength $copied] == 0} {
     error "patch paths: [llength $added] added flops and [llength $copied] copied cells found"
 }
