@@ -359,12 +359,14 @@ none), and the test or run that covers it. A covering test stays
      - Sign-off's frozen check and the ``cells_moved`` goal.
      - passes: the frozen check of the second ECO layout, 0 cells moved
 
-The design review of the change itself, held before the patch was
-written, gave one reviewer with no part in it the requirements, the new
-rows of the Solano-TME interface and the ECO plan (Solano-TME release 1.1
-ECO). It worked the new collisions, both resets, the clock gates' enables,
-the chain balance and the frozen table through, partly in simulation, and
-reported no failing case, so it adds no row.
+The design review of the change itself gave one reviewer with no part in
+it the requirements, the new rows of the Solano-TME interface, the ECO plan
+(Solano-TME release 1.1 ECO) and the RTL patch, once the RTL patch and the
+first patch layout existed and before the ECO's final layout was made; it
+was not held before the RTL patch was written. It worked the new
+collisions, both resets, the clock gates' enables, the chain balance and
+the frozen table through, partly in simulation, and reported no failing
+case, so it adds no row.
 
 Two testbench runs cover the design beyond these rows. The workload run
 measures the sweep length against 2,112 cycles and gives the activity for
