@@ -39,12 +39,15 @@ ci:
 # own final timing beside sign-off's. Every check runs even after another
 # fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the layout
+# tool's THREADS, which must stay at 4 for the layout to repeat exactly.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PATCH_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco
 SIGNOFF_ARGS ?=
-SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	> $(BUILD)/signoff/$(TOP).log 2>&1
-SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	> $(BUILD)/signoff/$(TOP)-eco.log 2>&1
 
 signoff: gds patch-gds
