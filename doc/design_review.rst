@@ -305,7 +305,8 @@ none), and the test or run that covers it. A covering test stays
      - Bench runs ``lane_clear`` (every combination written idle under
        hold) and ``lane_clear_collide`` (a lane clear behind a sweep, then
        sweeps). Hand-made copies with either flop placement fail them.
-     - planned: the ECO sign-off run's bench check
+     - passes: run 23's bench check on the patched RTL (16 of 16 items);
+       the same runs at gate level on the final netlist timed out there
    * - E2
      - Release 1.1 plan. The six new scan flops added to one chain make it
        588 flops long against 582 and 583, and the floorplan check fails.
@@ -314,7 +315,8 @@ none), and the test or run that covers it. A covering test stays
        shortest detour. The chains then hold 582 or 583 flops.
      - The floorplan check on the ECO's final DEF and the scan shift
        through all 16 chains, in ``make patch-checks``.
-     - planned: the ECO sign-off run
+     - passes: on run 23's layout, chains of 582 and 583 flops, 16 of 16
+       shifted
    * - E3
      - Release 1.1 plan. The ECO configuration has no row in
        ``runs/signoff.csv``, so the record check of the release run fails.
@@ -335,7 +337,8 @@ none), and the test or run that covers it. A covering test stays
        models against them (``flow/view_compare.py``).
      - ``make handoff``, and ``make handoff-bad`` with a moved pin and a
        model table 5% slower.
-     - planned: the release run
+     - passes: on run 23's layout (abstract equal, two arcs explained) and
+       both faults caught; the release run is to come
    * - E5
      - Release 1.1 plan. The incremental route also moves neighbouring
        wires and the clock trunk, and release 1.0.1's FF hold margin was
@@ -346,7 +349,7 @@ none), and the test or run that covers it. A covering test stays
        modes at SS, TT and FF, and the released hold round mends every end
        short of the margin.
      - Sign-off's slack check and the final timing of the ECO layout.
-     - planned: the ECO sign-off run
+     - passes: run 23, hold +10.5 ps at FF in both modes, as release 1.0.1
    * - E6
      - First ECO layout. The released hold round inserts its buffers
        before it locks the unchanged cells, and the insertion shifted 18

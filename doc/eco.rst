@@ -204,4 +204,7 @@ synthesized size before the first ECO sign-off run:
      - ``make handoff``
 
 Every locked limit holds as for release 1.0.1, including the 10 ps FF hold
-margin, and so do the project's own checks.
+margin, and so do the project's own checks. Run 23, the ECO
+configuration's record run, measured ``cells_moved`` 0 and ``cells_added``
+71 (59 copied cells, 6 flops, 4 scan link buffers and 2 buffers of the hold
+round), with 23 cells removed, none resized and 206 nets routed again.

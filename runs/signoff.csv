@@ -13,3 +13,17 @@ solano_tme,setup_slack_ns,0.058319
 solano_tme,synth_cells,54040
 solano_tme,timed_endpoints,37648
 solano_tme,wire_length_um,471144
+solano_tme-eco,bench_sweep_cycles,2096
+solano_tme-eco,cell_area_um2,8893.22
+solano_tme-eco,core_area_um2,33381.8
+solano_tme-eco,die_area_um2,34437.4
+solano_tme-eco,excepted_endpoints,184
+solano_tme-eco,exceptions,16
+solano_tme-eco,hold_slack_ns,0.010484
+solano_tme-eco,max_delays_ns,1
+solano_tme-eco,period_ns,1.111
+solano_tme-eco,power_mw,30.5707
+solano_tme-eco,setup_slack_ns,0.058319
+solano_tme-eco,synth_cells,53343
+solano_tme-eco,timed_endpoints,37672
+solano_tme-eco,wire_length_um,473233

@@ -2,6 +2,11 @@ include = ["signoff/solano_tme.limits.toml", "signoff/solano_tme.bumps.toml"]
 name = "solano_tme-eco"
 design = "eco/design.json"
 
+# The lane-clear run of the patched bench simulates 2.85 ms, which takes
+# about 24 minutes on the final netlist at gate level, past the 20-minute
+# time-out of one gate-level run. Every time-out is doubled.
+patience = 2
+
 # The patch stage's own slack run reads the routed patch with -D layout=...
 [vars]
 layout = "build/patch/flow/final"
