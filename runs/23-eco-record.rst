@@ -33,9 +33,20 @@ needs about 24 minutes against the 20 minutes that sign-off allows one
 gate-level run, and the two runs after it were not started. Every run
 passed at gate level on the synthesized netlist, and every released run
 on both netlists. The ECO configuration now doubles every time-out
-(``patience = 2``), the setting that sign-off gives for a large design. A
-gate-level run of the ECO configuration with it was started on the same
-layout, and its result is in run 24 or the README.
+(``patience = 2``), the setting that sign-off gives for a large design.
+
+With it, ``signoff run signoff/solano_tme_eco.toml --only gatesim`` (eight
+jobs, commit 1b49378, the same layout and netlists) passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3916 s
+
+On the final netlist the lane-clear runs took 1,302 to 1,312 s
+(``lane_clear``), 1,046 to 1,052 s (``lane_clear_collide``) and 482 to
+497 s (``lane_clear_reset``) from each of the four starts. Every check of
+the ECO configuration has therefore passed on this layout, but in two runs
+and not in one whole run.
 
 The figures below come from the run's report; the layout they describe
 does not depend on the bench.
@@ -132,8 +143,8 @@ path at FF is the scan link from ``u_regs.rdata_q[5]`` into
 Not run or not judged
 ---------------------
 
-- The gate-level runs of the three lane-clear runs on the final netlist
-  (above).
+- A whole sign-off run of the ECO configuration with every check passing:
+  gate-level simulation passed in a run of its own (above).
 - The project's own checks ran as ``make patch-checks`` on the same layout
   and extraction, after the sign-off run, and all passed: scan shift
   through 16 of 16 chains, every clock target at SS and FF (gated share
