@@ -305,8 +305,10 @@ none), and the test or run that covers it. A covering test stays
      - Bench runs ``lane_clear`` (every combination written idle under
        hold) and ``lane_clear_collide`` (a lane clear behind a sweep, then
        sweeps). Hand-made copies with either flop placement fail them.
-     - passes: run 23's bench check on the patched RTL (16 of 16 items);
-       the same runs at gate level on the final netlist timed out there
+     - passes: run 24 (the release run of release 1.1), sign-off's bench
+       check on the patched RTL (16 of 16 items) and its gate-level runs of
+       both on the synthesized and final netlists (24 of 24 items); in run
+       23 the gate-level runs on the final netlist had timed out
    * - E2
      - Release 1.1 plan. The six new scan flops added to one chain make it
        588 flops long against 582 and 583, and the floorplan check fails.
@@ -315,8 +317,8 @@ none), and the test or run that covers it. A covering test stays
        shortest detour. The chains then hold 582 or 583 flops.
      - The floorplan check on the ECO's final DEF and the scan shift
        through all 16 chains, in ``make patch-checks``.
-     - passes: on run 23's layout, chains of 582 and 583 flops, 16 of 16
-       shifted
+     - passes: run 24, chains of 582 and 583 flops, floorplan check on
+       the ECO's final DEF, 16 of 16 shifted
    * - E3
      - Release 1.1 plan. The ECO configuration has no row in
        ``runs/signoff.csv``, so the record check of the release run fails.
@@ -325,7 +327,8 @@ none), and the test or run that covers it. A covering test stays
        final ECO layout, and that row is committed with the release commit
        before the release run.
      - The record check of the release run against that row.
-     - planned: the release run
+     - passes: run 23 wrote the row; run 24's record check passed 16 of
+       16 items, each of the 14 figures equal to the recorded one
    * - E4
      - Release 1.1 plan. Sign-off measures neither the abstract's equality
        with release 1.0.1's nor the timing models' arcs against it, so
@@ -337,8 +340,9 @@ none), and the test or run that covers it. A covering test stays
        models against them (``flow/view_compare.py``).
      - ``make handoff``, and ``make handoff-bad`` with a moved pin and a
        model table 5% slower.
-     - passes: on run 23's layout (abstract equal, two arcs explained) and
-       both faults caught; the release run is to come
+     - passes: run 24, abstract equal (125 pins, 367 obstruction
+       shapes), every model table within the bound but the two explained
+       arcs, and both faults caught
    * - E5
      - Release 1.1 plan. The incremental route also moves neighbouring
        wires and the clock trunk, and release 1.0.1's FF hold margin was
@@ -349,7 +353,8 @@ none), and the test or run that covers it. A covering test stays
        modes at SS, TT and FF, and the released hold round mends every end
        short of the margin.
      - Sign-off's slack check and the final timing of the ECO layout.
-     - passes: run 23, hold +10.5 ps at FF in both modes, as release 1.0.1
+     - passes: run 24, hold +10.5 ps at FF in both modes, as release
+       1.0.1
    * - E6
      - First ECO layout. The released hold round inserts its buffers
        before it locks the unchanged cells, and the insertion shifted 18

@@ -15,8 +15,9 @@ Solano-TME release 1.1 ECO plan). ``make handoff`` writes them into
 rebuilt release database into ``build/handoff-1.0.1/``, and holds the two
 sets against each other (below). Release 1.0.1's views came from the
 database of run 21, whose layout is that of release 1.0 (run 19). The
-figures below come from the release 1.1 ECO layout of run 23 unless another
-run is named.
+figures below come from run 24, the release run of release 1.1 (a clean
+clone of commit 05e8d2c), unless another run is named. Its ECO layout,
+netlist, abstract and timing models hash the same as those of run 23.
 
 Views
 -----
@@ -129,7 +130,8 @@ Read back as the SoC would
 --------------------------
 
 ``make handoff`` ends with ``flow/handoff.py check``, which fails the target
-on any fault. On the release run it passed all 35 items.
+on any fault. On run 24 it passed all 35 items for release 1.1's views and
+all 35 for release 1.0.1's, written in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +354,12 @@ move while its incremental route moved wires beside them:
    * - ``scan_in[8]`` setup and hold, both modes
      - +0.9 / -0.8 ps at SS, +0.6 ps at FF
      - 0.20 fF more coupling on its path (0.12 fF on ``net3323``)
+
+The comparison holds only the abstract and the models. The other views
+change with the layout and are not compared: the netlist and SPEF carry
+the patch, and in run 24 the mode SDC views name other reference pins (the
+port registers nearest the port registers' mean arrival, which moved by
+0.1 ps), and the trunk plan's figures moved by at most 0.7 ps.
 
 ``make handoff-bad`` gives the comparison an abstract with one pin moved
 by 0.072 um and a fast model with one delay table 5% slower, and it fails

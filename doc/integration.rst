@@ -10,7 +10,9 @@ ring and its clock on the south edge, and the status flags and scan ports on
 the west edge. The figures below that are marked as measured come from the
 routed block of run 21, the release run of release 1.0.1 in a clean clone of
 commit c79d510 (run records in ``runs/``). The layout is that of release 1.0
-(run 19), and every figure of run 19 came out the same. The others are
+(run 19), and every figure of run 19 came out the same. Run 24, the release
+run of release 1.1, rebuilt that layout and made the ECO on it; where release
+1.1 differs, the section Release 1.1 gives run 24's figures. The others are
 budgets.
 
 Release 1.1
@@ -25,19 +27,30 @@ raises the ``ID`` version to 2. It came as a functional ECO on release
   pin for pin and obstruction for obstruction, and the outline and pin
   order are those of release 1.0.1.
 - The timing models match release 1.0.1's within 1% or 0.5 ps in every
-  table, but for three inputs whose wires lie beside wires that the ECO's
-  incremental route moved: ``scan_in[12]`` (up to 3.4 ps at SS),
-  ``scan_in[8]`` and ``smp_data[55]`` (under 0.9 ps). The SoC times the
-  block again with the release 1.1 models.
+  table (run 24), but for the setup and hold arcs of two scan inputs whose
+  wires lie beside wires that the ECO's incremental route moved:
+  ``scan_in[12]`` (up to +2.1 / -1.9 ps at SS, +0.9 / -0.8 ps at FF) and
+  ``scan_in[8]`` (up to +0.9 / -0.8 ps at SS, +0.6 ps at FF). The SoC times
+  the block again with the release 1.1 models.
 - The register map gains ``COMMAND.clear_lane`` and the new ``ID`` value,
   as the Solano-TME interface gives them.
 - Chains 0, 4, 6, 7, 13 and 14 are one flop longer (583), so each of them
   now inverts. The SoC must regenerate its scan patterns; the chain table
   is in the Solano-TME interface, section Scan.
-- The 10 ps hold margin at FF and the port budgets hold as before.
+- The 10 ps hold margin at FF and the port budgets hold as before: hold
+  slack +10.5 ps at FF, +19.0 ps at TT and +31.4 ps at SS in both modes
+  (run 24).
+- The clock figures of the trunk table below move by at most 0.7 ps (the
+  skew of RING, 9.9 to 9.2 ps at SS) in run 24's trunk plan (``trunk.txt`` of release 1.1): the largest insertion
+  is 302.3 ps at SS and 180.4 ps at FF, the largest skew 37.0 and 20.0 ps,
+  and the port registers' mean arrival 276.2 ps at SS (spread 17.3 ps) and
+  166.2 ps at FF (spread 11.2 ps). RING gained three sinks (265) and the
+  ungated sinks three (61). The SDC views of release 1.1 name other
+  reference pins, the port registers nearest the new means, so the SoC
+  takes release 1.1's SDC views with its models.
 
-The SoC must redo its scan patterns and its timing with the new models,
-and nothing else.
+The SoC must redo its scan patterns and its timing with the new models
+and SDC views, and nothing else.
 
 Pins and the notch
 ------------------

@@ -82,7 +82,7 @@ Figures against run 18
 Every figure of sign-off's report equals run 18's, the last whole run
 before the release, to the last digit. The layout of commit ec06496 is the
 same as that of 700b398, since no input of a layout stage changed between
-them. The record check therefore passed on all 16 figures, and no
+them. The record check therefore passed on all 16 items (14 figures), and no
 difference exceeds its 2%.
 
 ==============================  =====================  =====================

@@ -64,7 +64,7 @@ Every input of a layout stage is that of release 1.0, so the final DEF, the
 netlist, the SPEF and the timing models hash the same as run 19's. The
 GDS differs only in the dates of its header and cells (KLayout's layout
 comparison finds the two equal). Every figure of sign-off's report equals
-run 19's to the last digit, and the record check passed on all 16 figures.
+run 19's to the last digit, and the record check passed on all 16 items (14 figures).
 
 ==============================  =====================  =====================
 Figure (sign-off unless noted)  Run 19 (ec06496)       Run 21 (c79d510)

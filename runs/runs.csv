@@ -22,3 +22,4 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 21-release-1.0.1,54047,final (empty build; release),0.058,0.000,0.010,0,0,8888,51.7,4987,21-release-1.0.1.rst
 22-eco-1.1,53350,final ECO layout on release 1.0.1's rebuilt database,0.058,0.000,0.010,0,0,8893,51.7,410,22-eco-1.1.rst
 23-eco-record,53350,ECO record run (sign-off FAIL: gate-level time-out),0.058,0.000,0.010,0,0,8893,51.7,7510,23-eco-record.rst
+24-release-1.1,53350,final ECO layout (empty build; release),0.058,0.000,0.010,0,0,8893,51.7,6388,24-release-1.1.rst
