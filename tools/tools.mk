@@ -28,7 +28,9 @@ EARLY_DIR := $(BUILD)/signoff-early
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json tools/synth.tcl $(SYNTH_SDC) $(wildcard rtl/*.sv)
+SYNTH_SOURCES ?= design.json $(wildcard rtl/*.sv)
+
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(SYNTH_SDC)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
 	set -o pipefail; $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
@@ -79,11 +81,12 @@ OFFSET_NETLIST ?= $(BUILD)/flow/final/$(TOP).v
 OFFSET_DIR ?= $(BUILD)/equiv-offset
 OFFSET_BAD_DIR := $(BUILD)/equiv-offset-bad
 OFFSET_LANES := 0 1 2
+OFFSET_RTL ?= rtl/offset_inject.sv
 
 define offset_reference
 	rm -rf $(1) && mkdir -p $(1)
 	$(SYNTH) ref --top offset_inject $(addprefix --lib ,$(SS_LIBS)) \
-		--findings $(1)/reference.findings -o $(1)/reference.v rtl/offset_inject.sv
+		--findings $(1)/reference.findings -o $(1)/reference.v $(OFFSET_RTL)
 endef
 
 offset_summary = $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
@@ -126,7 +129,7 @@ equiv-offset-bad:
 # The placed layout is judged once it exists, else the synthesized netlist.
 # EARLY_INPUT on the command line names another database or DEF.
 early: $(SYNTH_NETLIST)
-	$(SIGNOFF) run signoff/solano_tme.toml --early $(or $(EARLY_INPUT),$(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST)) \
+	$(SIGNOFF) run $(CONFIG) --early $(or $(EARLY_INPUT),$(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST)) \
 		--out $(EARLY_DIR) -j $(THREADS)
 
 .PHONY: equiv-placed equiv-offset equiv-offset-bad
