@@ -3,8 +3,27 @@
 
 SHELL := /bin/bash
 TOP := solano_tme
-BUILD := build
 THREADS ?= 4
+
+# SPEED GRADE
+# GRADE=1ghz builds the 1 GHz grade: release 1.1's sources, with the grade's
+# own RTL patch where it has one, synthesized and laid out in build/1ghz with
+# clk_smp at 1,000 ps and the settings of flow/grade_1ghz.tcl. Without GRADE
+# the 900 MHz grade is built as released.
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
+CONFIG := signoff/$(TOP)$(if $(GRADE),_$(GRADE)).toml
+LIMITS := signoff/$(TOP)$(if $(GRADE),_$(GRADE)).limits.toml
+ifeq ($(GRADE),1ghz)
+export GRADE
+export CLK_SMP_PERIOD := 1000
+DESIGN_JSON := grade/design.json
+SYNTH_SOURCES = $(PATCH_STAMP) $(DESIGN_JSON)
+TB_DIR := $(BUILD)/patch/src/tb
+SMP_PERIOD_NS := 1.000
+BENCH_RUNS = $(PATCH_BENCH_RUNS)
+OFFSET_RTL := $(BUILD)/patch/src/rtl/offset_inject.sv
+endif
 
 .PHONY: all sim bench model synth floorplan place equiv early check-floorplan ci signoff clean
 
@@ -15,6 +34,7 @@ PATCH_DIR := $(BUILD)/patch
 PATCH_SRC := $(PATCH_DIR)/src
 PATCH_STAMP := $(PATCH_SRC)/applied
 PATCH_DESIGN := eco/design.json
+GRADE_FILES := $(if $(GRADE),$(wildcard grade/*.patch))
 
 include tools/tools.mk
 include flow/flow.mk

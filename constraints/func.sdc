@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk_smp -period 1111 [get_ports clk_smp]
+# The 1 GHz grade sets CLK_SMP_PERIOD to 1000 in the environment.
+set clk_smp_period 1111
+if {[info exists ::env(CLK_SMP_PERIOD)]} {
+    set clk_smp_period $::env(CLK_SMP_PERIOD)
+}
+create_clock -name clk_smp -period $clk_smp_period [get_ports clk_smp]
 set_clock_uncertainty -setup 35 [get_clocks clk_smp]
 set_clock_uncertainty -hold 10 [get_clocks clk_smp]
 

@@ -57,3 +57,9 @@ set SOC_HOLD_MARGIN 10
 set CTS_HOLD_MARGIN 12
 set GRT_HOLD_MARGIN 12
 set ECO_HOLD_EXTRA 2
+
+# SPEED GRADE
+# A grade's own settings follow and replace some of the above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE).tcl
+}

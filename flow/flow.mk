@@ -4,7 +4,8 @@ FLOW_DIR := $(BUILD)/flow
 PLACED_NETLIST := $(FLOW_DIR)/6_place/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/6_place/$(TOP).def
 FLOW_DB = $(FLOW_DIR)/$(1)/$(TOP).odb
-FLOW_COMMON := flow/config.tcl flow/load.tcl flow/stage.py
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/stage.py $(if $(GRADE),flow/grade_$(GRADE).tcl)
+FLOORPLAN_JSON := flow/floorplan$(if $(GRADE),_$(GRADE)).json
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(SYNTH_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS)
 STAGE = $(FLOW_ENV) python3 flow/stage.py
 OPENROAD ?= openroad
@@ -13,7 +14,7 @@ OPENROAD ?= openroad
 
 floorplan: $(SYNTH_NETLIST)
 	$(STAGE) 2_floorplan --dir $(FLOW_DIR)/2_floorplan \
-	    --inputs $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan.py flow/floorplan.json \
+	    --inputs $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan.py $(FLOORPLAN_JSON) \
 	    --outputs $(call FLOW_DB,2_floorplan) \
 	    -- $(LAYOUT) flow/floorplan.tcl
 
@@ -32,7 +33,7 @@ scan: pdn
 global-place: scan
 	FLOW_INPUT_DB=$(call FLOW_DB,4_scan) $(STAGE) 5_gpl --dir $(FLOW_DIR)/5_gpl \
 	    --inputs $(call FLOW_DB,4_scan) $(SYNTH_SDC) $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl \
-	        flow/clock_domains.tcl \
+	        flow/clock_domains.tcl flow/spares.tcl \
 	    --outputs $(call FLOW_DB,5_gpl) \
 	    -- $(LAYOUT) flow/global_place.tcl
 
@@ -55,12 +56,12 @@ picture: place
 
 # FLOORPLAN CHECK
 check-floorplan: place
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json --outline $(FLOORPLAN_JSON)
 
 # The placed design with the faults of the test case must fail the check on
 # every rule that a fault names, which the check reports by exit code 1.
 check-floorplan-bad: place
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json \
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json --outline $(FLOORPLAN_JSON) \
 	    --inject tests/cases/floorplan_faults.json; test $$? -eq 1
 
 # A floorplan run with constraints that match nothing must stop
@@ -115,7 +116,7 @@ cts: place
 # which exits with 1 on a missed target and 2 on a figure it cannot compute.
 CLOCK_DB ?= $(CTS_DB)
 CLOCK_REPORT_DIR ?= $(FLOW_DIR)/clock-report
-CLOCK_TARGETS ?= flow/clock_targets.json
+CLOCK_TARGETS ?= flow/clock_targets$(if $(GRADE),_$(GRADE)).json
 CLOCK_TABLES := sinks.tsv gates.tsv ports.tsv cells.tsv source.txt
 CLOCK_JUDGE = $(PYTHON) flow/clock_report.py --plan $(FLOW_DIR)/2_floorplan/plan.json
 
@@ -180,10 +181,10 @@ ECO_COMMON := $(ROUTE_COMMON) flow/eco.tcl
 
 eco-signoff: finish
 	$(STAGE) 11_eco_signoff --dir $(FLOW_DIR)/11_eco_signoff \
-	    --inputs $(FINISH_DEF) $(SYNTH_SDC) $(SHIFT_SDC) signoff/solano_tme.toml signoff/solano_tme.limits.toml \
-	        signoff/solano_tme.bumps.toml design.json \
+	    --inputs $(FINISH_DEF) $(SYNTH_SDC) $(SHIFT_SDC) $(CONFIG) $(LIMITS) \
+	        signoff/solano_tme.bumps.toml $(DESIGN_JSON) \
 	    --outputs $(ECO_SIGNOFF_OUTPUTS) \
-	    -- bash -c '$(SIGNOFF) run signoff/solano_tme.toml --only slack -D layout=$(FLOW_DIR)/10_finish \
+	    -- bash -c '$(SIGNOFF) run $(CONFIG) --only slack -D layout=$(FLOW_DIR)/10_finish \
 	        --out $(ECO_SIGNOFF_DIR) -j $(THREADS); test $$? -le 1'
 
 eco: eco-signoff

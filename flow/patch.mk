@@ -1,7 +1,8 @@
 # RELEASE 1.1 PATCH
 # The functional change of release 1.1 stands in eco/ as patches of the
 # frozen RTL, model and testbench, applied to a copy in the build folder.
-PATCH_FILES := eco/rtl.patch eco/model.patch eco/tb.patch
+# A speed grade's own patches of the RTL follow them.
+PATCH_FILES := eco/rtl.patch eco/model.patch eco/tb.patch $(GRADE_FILES)
 
 .PHONY: patch-sources
 
@@ -144,3 +145,21 @@ patch-picture: patch-gds
 	    --macro-size fakeram7_256x32 8.36 42.0 \
 	    --clock-nets clknet_leaf_12__0981_ clknet_leaf_1__0980_ clknet_leaf_6_clk_free_tally4862 \
 	    --caption "$(PATCH_PICTURE_CAPTION)" --output doc/images/eco.png
+
+# FAILING SET AT 1 GHZ
+# Release 1.1's final layout, timed at SS from its sign-off extraction with
+# clk_smp at the 1 GHz grade's 1,000 ps. Every endpoint within 111 ps of
+# failing is grouped by path family, which plans the grade's fixes.
+FAILING_SET_DIR := $(BUILD)/failing-set
+
+.PHONY: failing-set
+
+failing-set:
+	test -f $(PATCH_SIGNOFF_OUT)/parasitics/SS.spef
+	rm -rf $(FAILING_SET_DIR) && mkdir -p $(FAILING_SET_DIR)
+	$(PATCH_ENV) CLK_SMP_PERIOD=1000 FLOW_CORNERS=slow FLOW_INPUT_DB=$(call PATCH_DB,final) \
+	    TIMING_SPEF=$(PATCH_SIGNOFF_OUT)/parasitics/SS.spef SLACK_BOUND=111 \
+	    ENDPOINTS_TSV=$(FAILING_SET_DIR)/endpoints.tsv $(LAYOUT) flow/slack_endpoints.tcl \
+	    > $(FAILING_SET_DIR)/endpoints.log 2>&1 || { tail -5 $(FAILING_SET_DIR)/endpoints.log; exit 1; }
+	! grep -E '^(\[?ERROR|Error:)' $(FAILING_SET_DIR)/endpoints.log
+	python3 flow/path_families.py $(FAILING_SET_DIR)/endpoints.tsv --out $(FAILING_SET_DIR)/families.txt

@@ -8,7 +8,7 @@ BENCH_RUNS ?= workload prbs_clean smp_reset ring_reset reset_pulse idle_sector o
 BENCH_MODELS := $(wildcard $(TB_DIR)/models/*.sv)
 BENCH_SOURCES := $(TB_DIR)/solano_tme_tb.sv $(TB_DIR)/ring_host.svh
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/solano_tme_tb
-SMP_PERIOD_NS := 1.111
+SMP_PERIOD_NS ?= 1.111
 VERILATOR ?= verilator
 
 .PHONY: model-test sim-four-state

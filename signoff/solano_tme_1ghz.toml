@@ -1,0 +1,98 @@
+include = ["signoff/solano_tme_1ghz.limits.toml", "signoff/solano_tme.bumps.toml"]
+design = "grade/design.json"
+
+# The locked lane-clear run took 1,185 to 1,312 s at gate level at 900 MHz,
+# against a 1,200 s time-out, and at 1 GHz it simulates 11% more clk_smp
+# edges. Every time-out is doubled.
+patience = 2
+
+# The ECO stage's own slack run reads the finished layout with -D layout=...
+[vars]
+layout = "build/1ghz/flow/final"
+
+[files]
+synth = "build/1ghz/synth/solano_tme.v"
+def = "$layout/solano_tme.def"
+gds = "build/1ghz/flow/final/solano_tme.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_SMP_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the reset_sync flops have no scan twin and keep their asynchronous set in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q*"]
+reason = "the ring request enters clk_smp through u_xing.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xing.ack_q*", "u_xing.ready_q*"]
+reason = "acknowledge and ready enter clk_ring through u_ring.u_ack_sync and u_ring.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q*", "u_ring.address_q*", "u_ring.wdata_q*"]
+reason = "held by the ring side while its request is high, and loaded by the clk_smp side only in the cycle that takes the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xing.rdata_q*"]
+reason = "held by the clk_smp side from before the acknowledge rises until the request falls, and loaded by the ring side when the synchronised acknowledge rises"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+# SHIFT MODE PORTS
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# POWER
+[power]
+mode = "func"
