@@ -42,3 +42,10 @@ report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path
     -format full_clock_expanded > $out_dir/${mode}_${tag}_setup.rpt
 report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded > $out_dir/${mode}_${tag}_hold.rpt
+
+# LEAKAGE
+# The functional sessions also report power at their corner, for the
+# leakage beside sign-off's workload power at TT
+if {$mode eq "func"} {
+    report_power -corner $corner > $out_dir/power_$tag.txt
+}

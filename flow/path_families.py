@@ -10,10 +10,10 @@ from pathlib import Path
 NAMED = [
     ("ACS recursion", r"u_acs\.path_metric$", r"u_acs\.path_metric$"),
     ("margin pair capture", r"u_acs\.path_metric$", r"u_acs\.pair_(zero|one)$"),
-    ("best-state search", r"u_acs\.path_metric$", r"u_acs\.best_(metric|state)$"),
+    ("best-state search", r"u_acs\.(path_metric|group)$", r"u_acs\.(best_metric|best_state|clockgate)$"),
     ("branch metrics into the ACS", r"u_bm\.metric$", r"u_acs\.(path_metric|pair_zero|pair_one|winner)$"),
     ("ACS winner decode", r"u_acs\.path_metric$", r"u_acs\.winner$"),
-    ("offset mix", r"u_offset\.symbol$", r"u_offset\.mix_[ab]$"),
+    ("offset mix", r"u_offset\.(symbol|weight_held)$", r"u_offset\.mix_[ab]$"),
     ("branch-metric sum", r"u_bm\.distance_[ab]$", r"u_bm\.metric$"),
     ("configuration adders", r"u_regs\.(target_[ab]|cross_tap)_q$", r"u_bm\.expected_[ab]$"),
 ]
