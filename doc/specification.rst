@@ -942,6 +942,129 @@ data, and the scan shift simulation expects the parity of each chain.
 ``scan_en`` reaches every flop and the test enable of every clock gate, so
 it gets a buffer tree. It is static in mode ``func``.
 
+Spare cells
+-----------
+
+The 1 GHz grade carries spare cells for later metal-only ECOs. The 900 MHz
+layout has none. Each of the six clock regions holds one group behind its
+regional gate, and a seventh group stands in SEQ beside the sequencer on the
+free-running ``clk_smp``, where a register that must not be gated (such as
+release 1.1's lane mask) would go. Every group contains the same cells, all
+RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - use
+   * - ``flop``
+     - 4 ``SDFHx1``
+     - a new register, stitched into a chain by the same ECO
+   * - ``nand2``
+     - 2 ``NAND2x1``, 1 ``NAND2x2``
+     - logic fixes
+   * - ``nor2``
+     - 2 ``NOR2x1``, 1 ``NOR2x2``
+     - logic fixes
+   * - ``inverter``
+     - 2 ``INVx1``, 1 ``INVx4``
+     - polarity, or a stronger drive
+   * - ``aoi21``, ``oai21``
+     - 1 ``AOI21x1``, 1 ``OAI21x1``
+     - an enable or a clear in one cell
+   * - ``ao22``
+     - 1 ``AO22x1``
+     - a 2:1 multiplexer with a spare inverter on its select, since the
+       library has no MUX2
+   * - ``xor2``
+     - 1 ``XOR2x1``
+     - a compare or a polarity select
+   * - ``buffer``
+     - 1 ``BUFx4``
+     - a long or heavily loaded wire
+
+A group is 18 cells and 18 tie cells, 3.7 um2, and the seven groups are
+126 cells and 126 ties, 25.9 um2 in all. The spares are no function of the
+block, so they count toward no cell figure of the Targets, and the
+global placement stage lists their count and area by group in its own
+report (``spares.txt``).
+
+Names
+~~~~~
+
+A spare cell is named ``spare_GROUP_KIND_N``, with the group in lower case
+(``cap``, ``lane0`` to ``lane2``, ``tally``, ``ring``, ``seq``) and ``N``
+counting from 0 within its kind, for example ``spare_lane1_nand2_2``, the
+``NAND2x2``. Its tie cell is ``spare_lane1_nand2_2_tie``, which drives the
+net ``spare_lane1_nand2_2_low``. The pattern ``spare_*`` finds every spare
+cell, tie and tie net, and nothing else in the block.
+
+Placement and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The groups are added after global placement, once the chains are stitched,
+and are legalized with the rest of the design. Each group is placed at the
+centre of its region's largest box and fills about 5 um of each row outwards
+from there. Its cells are members of the region's fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - region
+     - flop clock
+   * - ``cap``
+     - CAP
+     - the gated net of ``u_cg_cap``
+   * - ``lane0`` to ``lane2``
+     - LANE0 to LANE2
+     - the gated net of ``u_lane[i].u_cg_lane``
+   * - ``tally``
+     - TALLY
+     - the gated net of ``u_cg_tally``
+   * - ``ring``
+     - RING
+     - the gated net of ``u_cg_ring``
+   * - ``seq``
+     - SEQ
+     - ``clk_smp``, ungated, like the sequencer's own flops
+
+Every input of a spare cell is tied low through its own ``TIELOx1``, so no
+tie net has more than four loads and a cut frees one cell. Outputs are left
+open. The gates, the ties and the tie nets are dont_touch, so no repair step
+resizes, removes or buffers them. The spare flops are not dont_touch,
+because the tree builder must move their clock pins. They are sinks of
+their region's tree, and the ``seq`` flops join the free branch of the
+nearest regional gate like any other ungated sink, so every spare flop is
+balanced with the flops around it. The spare flops are in no scan chain,
+and the floorplan check leaves them out of its chain rule by name and
+counts each region's group.
+
+Using a spare in a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is taken by cutting the wire from its tie net to each input that the
+new logic uses, and routing the new signals to those inputs and its output
+to the loads. An input that the ECO does not use stays on the tie. The
+sign-off netlist check reports an open input as undriven, so every input
+that is cut loose must get a driver.
+
+A flop is taken by cutting D, SI and SE from its tie net, then:
+
+- D is routed from the new logic, and QN to the new register's loads.
+- SE is joined to the ``scan_en`` net of the flops nearby.
+- The flop is stitched into the ``clk_smp`` chain that passes nearest. SI
+  takes the net of the chain flop ahead of it, and that flop's former
+  successor (or the ``scan_out`` port) moves onto the spare's QN.
+
+The clock needs no change, since the flop already hangs on its region's
+tree, and a ``seq`` flop on the free-running ``clk_smp``. A stitched spare
+makes its chain one flop longer and inverts its data once more, so the scan
+shift simulation must be given the new length and parity. A new register
+behind a gate takes the group of that region, and one that must see every
+``clk_smp`` edge takes the ``seq`` group.
+
 Floorplan
 ---------
 

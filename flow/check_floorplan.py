@@ -22,6 +22,7 @@ BUFFER_PATTERN = re.compile(r"^(BUF|INV|CKINV|HB)")
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 NOTCH_REACH_UM = 30.0
 ENABLE_REACH_UM = 5.0
+SPARE_PREFIX = "spare_"
 
 
 # LEF AND DEF READING
@@ -416,7 +417,11 @@ def check_regions(check, layout, plan):
 
 
 def check_chains(check, layout, netlist, chains, ring_chain):
-    scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDFH")}
+    # Spare flops stay out of the chains, with D, SI and SE tied, until a
+    # metal-only ECO stitches one in. They are known by name alone, so a
+    # functional flop that misses its chain still fails.
+    scan_flops = {name for name, entry in layout.components.items()
+                  if entry["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     seen = set()
     lengths = {}
     for chain in range(chains):
@@ -440,20 +445,53 @@ def check_chains(check, layout, netlist, chains, ring_chain):
             flops.append(inst)
             clocks.add(netlist.flop_clock(inst))
             current = netlist.net_of.get((inst, "QN"))
+        seen.update(flops)
         if not ended:
             check.expect("chains", False, f"chain {chain} does not reach scan_out[{chain}]")
             continue
         lengths[chain] = len(flops)
-        seen.update(flops)
         want = {"clk_ring"} if chain == ring_chain else {"clk_smp"}
         check.expect("chains", clocks == want, f"chain {chain} holds flops of {sorted(map(str, clocks))}, not only {want.pop()}")
         check.expect("chains", not netlist.first_stage(flops[-1]), f"chain {chain} ends on first synchroniser stage {flops[-1]}")
     missing = scan_flops - seen
-    check.expect("chains", not missing, f"{len(missing)} scan flops are in no chain")
+    example = f", such as {sorted(missing)[0]}" if missing else ""
+    check.expect("members", not missing, f"{len(missing)} scan flops are in no chain{example}")
     smp = [length for chain, length in lengths.items() if chain != ring_chain]
     if smp:
         check.expect("chains", max(smp) - min(smp) <= 1, f"clk_smp chains hold {min(smp)} to {max(smp)} flops")
     return lengths
+
+
+def tcl_list(config_text, name):
+    match = re.search(rf"^set {name} \{{([^}}]*)\}}", config_text, re.M)
+    return match.group(1).split() if match else []
+
+
+def check_spares(check, layout, netlist, config_text):
+    clocks = tcl_list(config_text, "SPARE_CLOCKS")
+    group = tcl_list(config_text, "SPARE_GROUP")
+    spares = {name: entry for name, entry in layout.components.items() if name.startswith(SPARE_PREFIX)}
+    if not clocks:
+        check.expect("spares", not spares, f"{len(spares)} spare cells, where the settings plan none")
+        return
+    wanted = defaultdict(int)
+    for kind, master, count in zip(group[0::3], group[1::3], group[2::3]):
+        wanted[master] += int(count)
+    member_of = {name: region for region, members in layout.groups.items() for name in members}
+    for region in clocks[0::2]:
+        pattern = re.compile(rf"^{SPARE_PREFIX}{region.lower()}_[a-z0-9]+_\d+$")
+        cells = [name for name in spares if pattern.match(name)]
+        found = defaultdict(int)
+        for name in cells:
+            found[spares[name]["master"]] += 1
+        check.expect("spares", found == wanted,
+                     f"{region} holds {sum(found.values())} spare cells, the settings ask for {sum(wanted.values())}"
+                     + ("" if found == wanted else f" ({dict(found)})"))
+        stray = [name for name in cells if member_of.get(name) != region]
+        check.expect("spares", not stray, f"{len(stray)} spare cells of {region} are not in its group, such as {stray[:1]}")
+        unclocked = [name for name in cells if spares[name]["master"].startswith("SDFH")
+                     and netlist.flop_clock(name) != "clk_smp"]
+        check.expect("spares", not unclocked, f"{len(unclocked)} spare flops of {region} are not on clk_smp")
 
 
 def check_settings(check, config_text, outline):
@@ -471,7 +509,7 @@ def check_wires(check, layout):
 
 
 # FAULT INJECTION
-def inject(layout, plan, outline, config_text, faults):
+def inject(layout, masters, plan, outline, config_text, faults):
     for fault in faults:
         kind = fault["fault"]
         if kind == "outline":
@@ -501,6 +539,23 @@ def inject(layout, plan, outline, config_text, faults):
             # Swaps the scan input nets of two chains, so each holds the other's start
             first, second = (f"scan_in[{index}]" for index in fault["chains"])
             layout.pins[first]["net"], layout.pins[second]["net"] = layout.pins[second]["net"], layout.pins[first]["net"]
+        elif kind == "unchained":
+            # Takes the flop at a position of a chain out of it and joins its
+            # neighbours, as a stitch that missed one flop would
+            netlist = Netlist(layout, masters)
+            output = netlist.port_net[f"scan_in[{fault['chain']}]"]
+            for _ in range(fault["position"]):
+                flop = netlist.loads_through_buffers(output)[0][0]
+                output = netlist.net_of[(flop, "QN")]
+            feed = netlist.net_of[(flop, "SI")]
+            layout.nets[feed].remove((flop, "SI"))
+            for load in netlist.loads_through_buffers(output):
+                layout.nets[netlist.net_of[load]].remove(load)
+                layout.nets[feed].append(load)
+        elif kind == "spare_group":
+            prefix = f"{SPARE_PREFIX}{fault['region'].lower()}_"
+            for name in [name for name in layout.components if name.startswith(prefix)]:
+                del layout.components[name]
         else:
             raise SystemExit(f"check: unknown fault {kind}")
     return config_text
@@ -511,8 +566,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--outline", default="flow/floorplan.json")
-    parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--inject", help="faults to apply before checking; the run must then fail on each rule named")
+    parser.add_argument("--config", nargs="+", default=["flow/config.tcl"],
+                        help="the flow's settings, a grade's own file after the common one")
+    parser.add_argument("--inject", nargs="+", help="faults to apply before checking; the run must then fail on each rule named")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -523,14 +579,14 @@ def main():
     layout = Layout(args.def_file)
     plan = json.loads(Path(args.plan).read_text())
     outline = json.loads(Path(args.outline).read_text())
-    config_text = Path(args.config).read_text()
-    chains = int(re.search(r"^set SCAN_CHAINS (\d+)", config_text, re.M).group(1))
-    ring_chain = int(re.search(r"^set SCAN_RING_CHAIN (\d+)", config_text, re.M).group(1))
+    config_text = "\n".join(Path(name).read_text() for name in args.config)
+    chains = int(re.findall(r"^set SCAN_CHAINS (\d+)", config_text, re.M)[-1])
+    ring_chain = int(re.findall(r"^set SCAN_RING_CHAIN (\d+)", config_text, re.M)[-1])
 
     expected_rules = set()
     if args.inject:
-        faults = json.loads(Path(args.inject).read_text())
-        config_text = inject(layout, plan, outline, config_text, faults)
+        faults = [fault for name in args.inject for fault in json.loads(Path(name).read_text())]
+        config_text = inject(layout, masters, plan, outline, config_text, faults)
         expected_rules = {fault["rule"] for fault in faults}
 
     check = Check()
@@ -542,6 +598,7 @@ def main():
     check_regions(check, layout, plan)
     netlist = Netlist(layout, masters)
     lengths = check_chains(check, layout, netlist, chains, ring_chain)
+    check_spares(check, layout, netlist, config_text)
     check_settings(check, config_text, outline)
     check_wires(check, layout)
 

@@ -55,14 +55,18 @@ picture: place
 	python3 flow/png_gray.py doc/images/placed.png "Drawn by make picture from $(PLACED_DEF)"
 
 # FLOORPLAN CHECK
+# A grade's own settings and faults come after the common ones
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json \
+	--outline $(FLOORPLAN_JSON) --config flow/config.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+FLOORPLAN_FAULTS := tests/cases/floorplan_faults.json $(if $(GRADE),tests/cases/floorplan_faults_$(GRADE).json)
+
 check-floorplan: place
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json --outline $(FLOORPLAN_JSON)
+	$(FLOORPLAN_CHECK)
 
 # The placed design with the faults of the test case must fail the check on
 # every rule that a fault names, which the check reports by exit code 1.
 check-floorplan-bad: place
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(FLOW_DIR)/2_floorplan/plan.json --outline $(FLOORPLAN_JSON) \
-	    --inject tests/cases/floorplan_faults.json; test $$? -eq 1
+	$(FLOORPLAN_CHECK) --inject $(FLOORPLAN_FAULTS); test $$? -eq 1
 
 # A floorplan run with constraints that match nothing must stop
 check-stage-bad: $(SYNTH_NETLIST)

@@ -37,4 +37,11 @@ foreach inst [$block getInsts] {
 puts "gpl: [llength $scan_flops] scan flops to stitch"
 stitch_chains $scan_flops $SCAN_CHAINS $SCAN_RING_CHAIN $stage_dir/scan_chains.txt
 
+# SPARE CELLS
+# Only a grade that asks for spares places them, after the chains, so that no
+# chain takes their flops
+if {[info exists SPARE_GROUP]} {
+    source flow/spares.tcl
+}
+
 write_stage 5_gpl

@@ -18,6 +18,9 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
 KIT_CELL = re.compile(r"^(\w+_ASAP7_75t_)(L|R|SL)$")
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+)|(\S)")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+# Spare flops of a grade's base layout stay out of the chains, with D, SI and
+# SE tied, until a metal-only ECO stitches one in
+SPARE_PREFIX = "spare_"
 DECLARATIONS = {"wire", "reg", "logic", "tri", "supply0", "supply1", "wand", "wor"}
 DIRECTIONS = {"input", "output", "inout"}
 
@@ -600,7 +603,8 @@ def examine(args, folder, netlist, models, report, verbose=True):
             traces[chain] = trace_chain(design, chain, claimed)
         except CheckError as error:
             reasons[chain].append(f"trace: {error}")
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and not name.startswith(SPARE_PREFIX)]
     unchained = [name for name in scan_flops if name not in claimed]
 
     # CLOCKS AND STITCH REPORT

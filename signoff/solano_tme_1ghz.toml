@@ -42,6 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
+# SPARE CELLS
+# The spare cells (spare_*) take no [[allow]] entry. Each input is tied low
+# through the cell's own tie cell and each output is left open, which the
+# netlist check accepts: it lists no constant output, unread input or
+# undriven pin for them on the placed layout. It does report a spare input
+# left open as undriven, so an ECO drives every input that it cuts from a tie.
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
