@@ -51,42 +51,71 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# From a clean checkout, release 1.0.1 through its ECO to the GDS, and the
-# release 1.1 patch on that database to its own GDS. Both configurations are
-# signed off side by side (one after the other with --record, since both
-# write runs/signoff.csv), then the project's own checks of what sign-off
-# does not measure or leaves to random cycles run on each, with the flow's
-# own final timing beside sign-off's. Every check runs even after another
-# fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-# SIGNOFF_JOBS sets the sign-off runs' parallel jobs apart from the layout
-# tool's THREADS, which must stay at 4 for the layout to repeat exactly.
+# From a clean checkout, release 1.0.1 through its ECO to the GDS, the
+# release 1.1 patch on that database to its own GDS, and the 1 GHz grade
+# from synthesis to its GDS. The three configurations are signed off side by
+# side (one after the other when any run records, since each writes
+# runs/signoff.csv), then the project's own checks of what sign-off does not
+# measure or leaves to random cycles run on each, with the flow's own final
+# timing beside sign-off's. Every check runs even after another fails, and
+# the target fails if any did.
+# SIGNOFF_ARGS applies to every configuration, and SIGNOFF_ARGS_RELEASED,
+# SIGNOFF_ARGS_ECO and SIGNOFF_ARGS_1GHZ replace it for one, so that the
+# release bars can apply to some and not to others. --record writes a run's
+# figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets each sign-off run's parallel jobs apart from the layout
+# tool's THREADS, which must stay at 4 for the layouts to repeat exactly.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PATCH_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco
+GRADE_BUILD := build/1ghz
+GRADE_SIGNOFF_OUT := $(GRADE_BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?=
+SIGNOFF_ARGS_RELEASED ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_ECO ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_1GHZ ?= $(SIGNOFF_ARGS)
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	> $(BUILD)/signoff/$(TOP).log 2>&1
-SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	> $(BUILD)/signoff/$(TOP)-eco.log 2>&1
+SIGNOFF_RECORDS := $(findstring --record,$(SIGNOFF_ARGS_RELEASED) $(SIGNOFF_ARGS_ECO) $(SIGNOFF_ARGS_1GHZ))
+SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ARGS_RELEASED) > $(BUILD)/signoff/$(TOP).log 2>&1
+SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ARGS_ECO) > $(BUILD)/signoff/$(TOP)-eco.log 2>&1
+SIGNOFF_GRADE = $(SIGNOFF) run signoff/solano_tme_1ghz.toml --out $(GRADE_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ARGS_1GHZ) > $(GRADE_BUILD)/signoff/$(TOP)_1ghz.log 2>&1
 
-signoff: gds patch-gds
-	mkdir -p $(BUILD)/signoff
+.PHONY: grade-gds own-checks
+
+grade-gds:
+	$(MAKE) GRADE=1ghz gds
+
+signoff: gds patch-gds grade-gds
+	mkdir -p $(BUILD)/signoff $(GRADE_BUILD)/signoff
 	status=0; \
-	if [ -n "$(findstring --record,$(SIGNOFF_ARGS))" ]; then \
+	if [ -n "$(SIGNOFF_RECORDS)" ]; then \
 	    $(SIGNOFF_RELEASED) || status=1; \
 	    $(SIGNOFF_PATCHED) || status=1; \
+	    $(SIGNOFF_GRADE) || status=1; \
 	else \
 	    $(SIGNOFF_RELEASED) & released=$$!; \
 	    $(SIGNOFF_PATCHED) & patched=$$!; \
+	    $(SIGNOFF_GRADE) & grade=$$!; \
 	    wait $$released || status=1; \
 	    wait $$patched || status=1; \
+	    wait $$grade || status=1; \
 	fi; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz.log; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) patch-checks || status=1; \
+	$(MAKE) GRADE=1ghz own-checks || status=1; \
+	exit $$status
+
+# The own checks of one final layout: scan shift through every chain, clock
+# figures, the floorplan check, the four-state start-up, the offset units'
+# proof and the flow's final timing beside sign-off's
+own-checks:
+	status=0; \
 	$(MAKE) scan-shift NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(call FLOW_DB,final) CLOCK_REPORT_DIR=$(FLOW_DIR)/clock-report-final || status=1; \
 	$(MAKE) check-floorplan sim-four-state || status=1; \
 	$(MAKE) equiv-offset || status=1; \
 	$(MAKE) final-timing FINAL_TIMING_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) patch-checks || status=1; \
 	exit $$status

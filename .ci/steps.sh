@@ -46,6 +46,18 @@ step scan-shift make scan-shift NETLIST=build/flow/6_place/solano_tme.v THREADS=
 step scan-shift-bad make scan-shift-bad NETLIST=build/flow/6_place/solano_tme.v THREADS="$THREADS"
 step early make early EARLY_INPUT=build/flow/6_place/solano_tme.def THREADS="$THREADS"
 
+# 1 GHZ GRADE
+# Release 1.1's sources at 1,000 ps, in build/1ghz, through placement
+step grade-sources make GRADE=1ghz patch-sources
+step grade-function signoff run signoff/solano_tme_1ghz.toml --only lock,design \
+    --out build/signoff/ci-grade-function -j "$THREADS"
+step grade-place make GRADE=1ghz place THREADS="$THREADS"
+step grade-check-floorplan make GRADE=1ghz check-floorplan THREADS="$THREADS"
+step grade-check-floorplan-bad make GRADE=1ghz check-floorplan-bad THREADS="$THREADS"
+step grade-equiv-placed make GRADE=1ghz equiv-placed THREADS="$THREADS"
+step grade-scan-shift make GRADE=1ghz scan-shift NETLIST=build/1ghz/flow/6_place/solano_tme.v THREADS="$THREADS"
+step grade-early make GRADE=1ghz early EARLY_INPUT=build/1ghz/flow/6_place/solano_tme.def THREADS="$THREADS"
+
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi

@@ -13,7 +13,9 @@ made from release 1.0.1's rebuilt database by ``make patch-gds`` (the
 Solano-TME release 1.1 ECO plan). ``make handoff`` writes them into
 ``build/handoff/`` and, in the same run, release 1.0.1's views from the
 rebuilt release database into ``build/handoff-1.0.1/``, and holds the two
-sets against each other (below). Release 1.0.1's views came from the
+sets against each other (below). The same run writes the 1 GHz grade's
+views into ``build/1ghz/handoff/`` and holds the grade's abstract against
+release 1.1's (section The 1 GHz grade). Release 1.0.1's views came from the
 database of run 21, whose layout is that of release 1.0 (run 19). The
 figures below come from run 24, the release run of release 1.1 (a clean
 clone of commit 05e8d2c), unless another run is named. Its ECO layout,
@@ -364,6 +366,92 @@ port registers nearest the port registers' mean arrival, which moved by
 ``make handoff-bad`` gives the comparison an abstract with one pin moved
 by 0.072 um and a fast model with one delay table 5% slower, and it fails
 on both.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is a second layout of release 1.1's sources with
+``clk_smp`` at 1,000 ps (``make GRADE=1ghz gds``). It must drop into a top
+placed and routed from release 1.1's abstract. ``make handoff`` writes its
+14 views from its final database (``build/1ghz/flow/final``) into
+``build/1ghz/handoff/`` with a make of that grade
+(``make GRADE=1ghz handoff-views``). They are made and read back as above,
+with the same 35 items and the same scratch top. Three inputs follow the
+grade and not the database:
+
+- The SDC views declare ``clk_smp`` at 1,000 ps, because the functional
+  constraints take the period from the grade's make. The models are
+  written from these views.
+- The trunk plan is judged against the grade's clock targets
+  (``flow/clock_targets_1ghz.json``), which hold the port registers within
+  50 ps of their mean.
+- The regions of the trunk plan come from the grade's own floorplan
+  (``build/1ghz/flow/2_floorplan/plan.json``).
+
+``make handoff-views`` stops on a flow folder of another grade than its
+own, so a grade's database cannot be written out with the 900 MHz
+constraints and targets.
+
+``flow/pin_compare.py`` then holds the grade's abstract against release
+1.1's, written in the same run:
+
+- The header must be equal, the size of 262.44 x 131.22 um included.
+- Every pin must have the same direction, use, layers and shapes, the
+  ``VDD`` and ``VSS`` straps included.
+- Along each edge of the L, the signal pins must come in the same order.
+  The script takes the outline from the obstructions of the layers that
+  carry no pin, since those of a pin layer are opened around the pins,
+  and sorts the pins that touch each edge along it.
+
+Release 1.1's abstract has its 123 signal pins on four of the six edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - faces
+     - pins
+   * - west edge, x = 0
+     - west
+     - 35
+   * - south edge, y = 0
+     - south
+     - 20
+   * - notch's south edge, y = 65.61
+     - north
+     - 33
+   * - notch's west edge, x = 131.22
+     - east
+     - 35
+
+The check writes one line per difference into
+``build/1ghz/handoff/work/pins.txt`` and exits with 1, or with 2 when it
+cannot read an abstract. Where every pin's shapes are equal, the order is
+equal too, so the order check adds the edge and the place at which a
+changed abstract first departs from release 1.1's.
+
+The grade's timing models, netlist, SPEF, SDC views, trunk plan and GDS
+come from another layout at another period, so they are not compared with
+release 1.1's. The obstructions are compared only through the outline
+that they give, since the rest follows from the outline and the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - the grade's views read back
+     - NN of 35 items (run NN)
+   * - the grade's scratch top
+     - NN of 123 nets, NN violations (run NN)
+   * - the grade's abstract against release 1.1's
+     - NN pins, order on NN edges (run NN)
+
+``make handoff-bad`` gives the pin check the grade's abstract with
+``smp_data[40]`` moved by 0.072 um along its edge, with ``smp_data[40]``
+and ``smp_data[41]`` swapped, and no abstract at all. The first fails on
+the pin's shapes, the second on the order along the notch's south edge
+and on both pins' shapes, and the third exits with 2.
 
 Not read back
 -------------

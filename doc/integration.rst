@@ -52,6 +52,30 @@ raises the ``ID`` version to 2. It came as a functional ECO on release
 The SoC must redo its scan patterns and its timing with the new models
 and SDC views, and nothing else.
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade serves a read channel of 4.0 GS/s, so ``clk_smp``, its
+sample rate divided by 4, runs at 1 GHz (1.000 ns). It is a second layout
+of release 1.1's RTL, with release 1.1's function, register map, clocks,
+modes and ports. For the SoC:
+
+- Nothing changes at the pins. The abstract has release 1.1's size,
+  outline, pins and pin order on every edge, which ``make handoff`` checks
+  (Solano-TME hand-off views, section The 1 GHz grade), so a top placed
+  and routed for release 1.1 takes the grade as it is.
+- Every other view is the grade's own: the GDS, netlist, SPEF, timing
+  models, SDC views and trunk plan. The SoC takes them as one set and
+  times the block again with them.
+- The functional SDC view declares ``clk_smp`` with a period of 1,000 ps.
+  The uncertainties and port budgets keep their values in ps (section Port
+  timing), so the sample ports' input delay of up to 440 ps now stands
+  against 1,000 ps. ``clk_ring`` and the scan clock stay at 10 ns.
+- The port budgets count from the mean arrival at the grade's own port
+  registers, NN ps at SS and NN ps at FF (run NN), and its SDC views name
+  the grade's reference pins. Its largest insertion is NN ps at SS and
+  NN ps at FF (run NN), within the same 350 ps budget.
+
 Pins and the notch
 ------------------
 

@@ -224,11 +224,12 @@ bumps: place
 # A run record names its run in the caption, for example
 # make routed-picture PICTURE_CAPTION="Routed layout of run 14, drawn at commit 53bac91"
 PICTURE_CAPTION ?= Routed layout of $(FINAL_DEF), drawn at commit $(shell git rev-parse --short HEAD)
+ROUTED_PICTURE := doc/images/routed$(if $(GRADE),_$(GRADE)).png
 
 routed-picture: eco
 	mkdir -p doc/images
 	$(PYTHON) flow/routed_picture.py --def $(FINAL_DEF) --openroad $(OPENROAD) \
-	    --caption "$(PICTURE_CAPTION)" --output doc/images/routed.png
+	    --caption "$(PICTURE_CAPTION)" --output $(ROUTED_PICTURE)
 
 # ROUTE MARKER CHECK
 # Of the five markers in the test case, three lie between a port and the
@@ -362,17 +363,32 @@ endef
 # patched abstract and timing models are held against them
 # (flow/view_compare.py), with the model differences that the patch explains
 # listed in eco/model_differences.json.
-HANDOFF_RELEASED := $(BUILD)/handoff-1.0.1
+HANDOFF_RELEASED ?= $(BUILD)/handoff-1.0.1
 VIEW_COMPARE = python3 flow/view_compare.py --lef $(TOP).lef --liberty $(HANDOFF_LIBERTY) \
 	--explained eco/model_differences.json
 
-handoff: gds patch-gds
+# The 1 GHz grade's views come from its own final database, written by a
+# make with GRADE=1ghz, so that its SDC views carry its clk_smp period and
+# its trunk plan is judged against its own targets and floorplan. Its
+# abstract must hold release 1.1's size, pins and pin order on every edge
+# (flow/pin_compare.py). Its timing models belong to another layout and are
+# not compared.
+HANDOFF_GRADE_FLOW := build/1ghz/flow
+HANDOFF_GRADE ?= build/1ghz/handoff
+PIN_COMPARE = python3 flow/pin_compare.py --lef $(TOP).lef
+
+handoff: gds patch-gds grade-gds
 	$(MAKE) handoff-views HANDOFF_FLOW=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_RELEASED)
 	$(MAKE) handoff-views HANDOFF_FLOW=$(PATCH_FLOW) HANDOFF_DIR=$(HANDOFF_DIR)
+	$(MAKE) GRADE=1ghz handoff-views HANDOFF_FLOW=$(HANDOFF_GRADE_FLOW) HANDOFF_DIR=$(HANDOFF_GRADE)
 	$(VIEW_COMPARE) --released $(HANDOFF_RELEASED) --patched $(HANDOFF_DIR) --report $(HANDOFF_WORK)/compare.txt
+	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_GRADE) --report $(HANDOFF_GRADE)/work/pins.txt
 
-# The views of one final database, HANDOFF_FLOW/final, in HANDOFF_DIR
+# The views of one final database, HANDOFF_FLOW/final, in HANDOFF_DIR. The
+# flow must be one of the grade that make builds, since the constraints,
+# clock targets and floorplan follow GRADE and not the database.
 handoff-views:
+	$(if $(filter $(FLOW_DIR) $(PATCH_FLOW),$(HANDOFF_FLOW)),,$(error $(HANDOFF_FLOW) is no flow of this grade))
 	test -f $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).lef trunk.txt)
@@ -409,7 +425,9 @@ handoff-views:
 # The scratch top must fail on an abstract whose obstructions close in on one
 # pin, and on a routed top with one net's wiring removed. The comparison with
 # release 1.0.1's views must fail on an abstract with one pin moved and on a
-# fast model with one delay table 5% slower.
+# fast model with one delay table 5% slower. The grade's pin check must fail
+# on its abstract with one pin moved, with two neighbouring pins swapped,
+# and without an abstract (exit 2).
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
@@ -460,6 +478,20 @@ handoff-bad: handoff
 	    --report $(HANDOFF_BAD)/compare/compare.txt; test $$? -eq 1
 	grep -q '^FAIL $(TOP).lef: pin smp_data\[40\] differs' $(HANDOFF_BAD)/compare/compare.txt
 	grep -q '^FAIL $(TOP)_func_ff.lib: stat_done clk_smp rising_edge ' $(HANDOFF_BAD)/compare/compare.txt
+	mkdir -p $(HANDOFF_BAD)/pins_moved $(HANDOFF_BAD)/pins_swapped $(HANDOFF_BAD)/pins_missing
+	python3 tests/cases/move_lef_pin.py $(HANDOFF_GRADE)/$(TOP).lef $(HANDOFF_BAD)/pins_moved/$(TOP).lef 'smp_data[40]'
+	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_BAD)/pins_moved \
+	    --report $(HANDOFF_BAD)/pins_moved/pins.txt; test $$? -eq 1
+	grep -q '^FAIL $(TOP).lef: pin smp_data\[40\] differs' $(HANDOFF_BAD)/pins_moved/pins.txt
+	python3 tests/cases/swap_lef_pins.py $(HANDOFF_GRADE)/$(TOP).lef $(HANDOFF_BAD)/pins_swapped/$(TOP).lef \
+	    'smp_data[40]' 'smp_data[41]'
+	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_BAD)/pins_swapped \
+	    --report $(HANDOFF_BAD)/pins_swapped/pins.txt; test $$? -eq 1
+	grep -q '^FAIL $(TOP).lef: pin order on the north-facing edge .*: smp_data\[41\] where .* has smp_data\[40\]$$' \
+	    $(HANDOFF_BAD)/pins_swapped/pins.txt
+	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_BAD)/pins_missing \
+	    --report $(HANDOFF_BAD)/pins_missing/pins.txt; test $$? -eq 2
+	grep -q '^FAIL views: .*pins_missing/$(TOP).lef' $(HANDOFF_BAD)/pins_missing/pins.txt
 
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off
