@@ -8,7 +8,8 @@ ring, and its cases are rows S1 to S6. Row L1 was found by sign-off on the
 first routed layout, row H1 by the read-back of the hand-off views of
 release 1.0, and rows H2 and H3 by a route of those views at a scratch top.
 Rows E1 to E5 come from a review of the release 1.1 ECO plan, and row E6
-from sign-off on the first ECO layout.
+from sign-off on the first ECO layout. Rows G1 to G5 come from a review of
+the release 1.2 plan, the 1 GHz grade.
 Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
@@ -366,6 +367,84 @@ none), and the test or run that covers it. A covering test stays
        legalized. The released script is unchanged.
      - Sign-off's frozen check and the ``cells_moved`` goal.
      - passes: the frozen check of the second ECO layout, 0 cells moved
+   * - G1
+     - Release 1.2 plan. Release 1.1's worst slack of +58.3 ps at 1.111 ns
+       becomes about -53 ps at 1.000 ns, and the best-state search, the
+       offset mix, the branch-metric sum and the configuration adders come
+       within reach too. A Vt plan for the ACS arrays does nothing for
+       them, the SLVT cap (about 19,400 cells) cannot cover the 34,000
+       cells of the branch metrics and ACS arrays, and a rule that every
+       register stays cycle-exact forbade moving feed-forward stage
+       boundaries.
+     - high
+     - Release 1.1's layout is timed at 1.000 ns first, and every end
+       within 111 ps is grouped by family (``make failing-set``). Each
+       family's fix is planned within the SLVT cap. Feed-forward stage
+       boundaries may move with the ports and host-visible registers
+       cycle-exact and the recursion one step per cycle.
+     - The grade's sign-off slack at SS, and the locked testbench on any
+       RTL patch.
+     - planned: run 25 grouped 2,925 ends in seven families (598
+       failing); run 26 met every family by synthesis at the grade's
+       period (+29.0 ps at SS, 11.2% SLVT), with no RTL patch
+   * - G2
+     - Release 1.2 plan. After a third missed attempt the grade keeps
+       ``solano_tme_1ghz:slack`` in its pending list, and
+       ``make signoff SIGNOFF_ARGS=--release`` passes the release bars to
+       all three configurations. Under them a pending row does not open
+       the item, so the release run fails although 1.0.1 and 1.1 pass.
+     - medium
+     - ``make signoff`` takes sign-off arguments per configuration
+       (``SIGNOFF_ARGS_RELEASED``, ``SIGNOFF_ARGS_ECO``,
+       ``SIGNOFF_ARGS_1GHZ``). A fallback release would run the grade
+       without the release bars, and the README would say that it is not
+       signed off.
+     - The release run of release 1.2.
+     - planned
+   * - G3
+     - Release 1.2 plan. A timing patch that makes the ACS winner decode
+       prefer the higher index on a tie passes the equivalence of the
+       placed netlist with the patched RTL, and the 1.1 bench in CI runs
+       on the 1.1 RTL, so only ``make signoff`` would run the bench on it.
+       At 1.000 ns the ring's 10 ns is exactly ten ``clk_smp`` periods, so
+       every ring edge of the locked bench falls at one phase of
+       ``clk_smp``.
+     - medium
+     - Once the grade carries an RTL patch of its own, CI runs the
+       grade's bench and mutant checks. The single ring phase is listed as
+       a weakness of the grade's simulation, and the crossing structure is
+       left to sign-off's crossings check.
+     - CI's run of the grade's configuration, and sign-off's crossings
+       check on the grade.
+     - planned: the grade carries no RTL patch (run 26), so CI runs its
+       lock, design and layout steps only
+   * - G4
+     - Release 1.2 plan. The locked ``lane_clear`` run took 1,185 to
+       1,312 s at gate level at 900 MHz, against sign-off's 1,200 s
+       time-out, and at 1.000 ns it simulates 11% more ``clk_smp`` edges,
+       so the grade's record and release runs would fail the gate-level
+       check on a time-out.
+     - medium
+     - ``patience = 2`` in the grade's configuration, with its reason, and
+       the gate-level check run alone on the first routed layout.
+     - The grade's gate-level check.
+     - planned
+   * - G5
+     - Release 1.2 plan. A spare scan flop with its SI tied is left
+       unstitched, and the floorplan check counts every scan flop and fails
+       on those in no chain. A plain spare flop cannot be stitched by a
+       metal-only ECO. Six groups behind the six regional gates give no
+       spare flop on the free-running ``clk_smp``, where release 1.1's lane
+       mask had to go (row E1).
+     - medium
+     - Spare flops are scan flops with D, SI and SE tied, clocked from
+       their region's tree and excluded from the chain rule by name, with
+       a written reason. The rule still fails on a functional flop left
+       out. A seventh group stands on the free-running clock beside the
+       sequencer.
+     - The floorplan check on the grade's placed layout, and its planted
+       fault.
+     - planned
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan

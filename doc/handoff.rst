@@ -441,11 +441,12 @@ that they give, since the rest follows from the outline and the pins.
    * - check
      - result
    * - the grade's views read back
-     - NN of 35 items (run NN)
+     - 35 of 35 items (run 27)
    * - the grade's scratch top
-     - NN of 123 nets, NN violations (run NN)
+     - 123 of 123 nets routed, no overflow, no violation (run 27)
    * - the grade's abstract against release 1.1's
-     - NN pins, order on NN edges (run NN)
+     - 125 pins equal, order equal on the four edges with pins; the LEF
+       is byte for byte release 1.1's (run 27)
 
 ``make handoff-bad`` gives the pin check the grade's abstract with
 ``smp_data[40]`` moved by 0.072 um along its edge, with ``smp_data[40]``

@@ -72,9 +72,9 @@ modes and ports. For the SoC:
   timing), so the sample ports' input delay of up to 440 ps now stands
   against 1,000 ps. ``clk_ring`` and the scan clock stay at 10 ns.
 - The port budgets count from the mean arrival at the grade's own port
-  registers, NN ps at SS and NN ps at FF (run NN), and its SDC views name
-  the grade's reference pins. Its largest insertion is NN ps at SS and
-  NN ps at FF (run NN), within the same 350 ps budget.
+  registers, 277.6 ps at SS and 165.7 ps at FF (run 27), and its SDC views
+  name the grade's reference pins. Its largest insertion is 306.2 ps at SS
+  and 181.6 ps at FF (run 27), within the same 350 ps budget.
 
 Pins and the notch
 ------------------

@@ -1325,6 +1325,44 @@ sign-off does not report them per region. The scan shift simulation through
 every chain is also ours. Every figure that rests on the typical-only SRAM
 views is an estimate.
 
+Speed grades
+------------
+
+The block has two grades of one function. The 900 MHz grade is release
+1.0.1's layout with release 1.1's ECO on it. The 1 GHz grade serves a read
+channel of 4.0 GS/s, whose front end hands over four samples per reader at
+1 GHz. It is a second layout of release 1.1's RTL (the frozen RTL with
+``eco/rtl.patch``), synthesized and placed at a ``clk_smp`` period of
+1.000 ns, in the same L with the same pins and pin order. ``make GRADE=1ghz``
+builds it into its own build folder. The functional constraints take the
+period from ``CLK_SMP_PERIOD``, the flow takes the grade's settings from
+``flow/grade_1ghz.tcl`` and its floorplan from ``flow/floorplan_1ghz.json``,
+and the scripts are shared.
+
+What changes with the period:
+
+- Uncertainties and port budgets keep their values in ps, since jitter and
+  the SoC's own launch and capture do not scale. Inside the block the
+  samples then keep 1,000 - 440 - 35 = 525 ps from the port to the first
+  register, and the status outputs 1,000 - 550 - 35 = 415 ps from the
+  register to the port, both counted from the mean register arrival.
+- Port registers must stand within 50 ps of their mean, 5% of the period.
+- The ring crossing's 1 ns bound is now one ``clk_smp`` period. It still
+  keeps the direction, address and data ahead of the request, which the
+  ``clk_smp`` side takes only through its synchroniser.
+- The SRAM power for IR drop scales with the access rate, to 3.334 mW for
+  each 256x64 and 2.0 mW for each 256x32 macro.
+- The ACS recursion stays one trellis step per cycle. Feed-forward stage
+  boundaries could move if the ports and host-visible registers stayed
+  cycle-exact, but the first layout met every path without it, so the
+  grade carries no RTL change of its own.
+
+The grade is a new base layout, so it carries the spare cells of section
+Spare cells. At 1.000 ns the ring's 10 ns is exactly ten ``clk_smp``
+periods, so every ring edge of the testbench falls at one phase of
+``clk_smp``. The grade's simulation covers that single phase, and the
+crossing structure rests on sign-off's crossings check.
+
 RTL freeze
 ----------
 
