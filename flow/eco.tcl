@@ -48,7 +48,11 @@ report_checks -path_delay min -scenes $all_scenes -group_path_count 10 -endpoint
 # measured here. TT and FF keep the block's hold margin for the SoC, SS
 # keeps positive slack. An end short in both modes takes the larger
 # shortfall once.
+if {![info exists ECO_HOLD_SIBLING_BAND]} {
+    set ECO_HOLD_SIBLING_BAND 0
+}
 set misses {}
+set near {}
 foreach mode {func shift} {
     foreach corner {SS TT FF} {
         set table $::env(ECO_SIGNOFF_DIR)/timing/$mode/$corner/sta.tsv
@@ -63,12 +67,17 @@ foreach mode {func shift} {
             }
             set slack [expr {[lindex $fields 4] * 1000.0}]
             set wanted [expr {$corner eq "SS" ? 0 : $SOC_HOLD_MARGIN}]
-            if {$slack >= $wanted} {
-                continue
-            }
             # TT needs no more than its own shortfall at FF, where a cell is fastest
             set side [expr {$corner eq "SS" ? "slow" : "fast"}]
             set endpoint [lindex $fields 5]
+            if {$side eq "fast" && $slack < $wanted + $ECO_HOLD_SIBLING_BAND} {
+                if {![dict exists $near $endpoint] || [dict get $near $endpoint] > $slack} {
+                    dict set near $endpoint $slack
+                }
+            }
+            if {$slack >= $wanted} {
+                continue
+            }
             set shortfall [expr {$wanted - $slack}]
             if {![dict exists $misses $endpoint $side] || [dict get $misses $endpoint $side] < $shortfall} {
                 dict set misses $endpoint $side $shortfall
@@ -78,6 +87,26 @@ foreach mode {func shift} {
     }
 }
 puts "eco: sign-off found [dict size $misses] ends short of the hold margin"
+
+# A delay buffer before one load of a net lightens that net and speeds its
+# other loads, so a grade may set ECO_HOLD_SIBLING_BAND to mend as well the
+# other loads of each mended net that lie within that band above the
+# margin.
+set siblings {}
+dict for {endpoint sides} $misses {
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+        continue
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $near $name] && ![dict exists $misses $name]} {
+            dict set siblings $name fast [expr {$SOC_HOLD_MARGIN + $ECO_HOLD_SIBLING_BAND - [dict get $near $name]}]
+        }
+    }
+}
+set misses [dict merge $misses $siblings]
+puts "eco: [dict size $siblings] other loads of those nets within $ECO_HOLD_SIBLING_BAND ps of the margin"
 
 set own_before {}
 dict for {endpoint sides} $misses {

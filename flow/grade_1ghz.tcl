@@ -27,3 +27,10 @@ set SPARE_GROUP {
     xor2     XOR2x1_ASAP7_75t_R  1
     buffer   BUFx4_ASAP7_75t_R   1
 }
+
+# HOLD ECO
+# In the layout with spares, the delay buffers that the hold ECO put before
+# one SRAM write-data pin lightened the net and took its neighbour in the
+# next bank from 10.1 to 9.6 ps and from 11.3 to 9.5 ps at FF. The other
+# loads of each mended net within 5 ps above the margin are mended too.
+set ECO_HOLD_SIBLING_BAND 5
