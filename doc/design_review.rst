@@ -384,9 +384,10 @@ none), and the test or run that covers it. A covering test stays
        cycle-exact and the recursion one step per cycle.
      - The grade's sign-off slack at SS, and the locked testbench on any
        RTL patch.
-     - planned: run 25 grouped 2,925 ends in seven families (598
+     - passes: run 25 grouped 2,925 ends in seven families (598
        failing); run 26 met every family by synthesis at the grade's
-       period (+29.0 ps at SS, 11.2% SLVT), with no RTL patch
+       period (+29.0 ps at SS, 11.2% SLVT), with no RTL patch, and run 27
+       met it on the final layout with spares (+42.5 ps at SS, +10.5 ps of hold at FF)
    * - G2
      - Release 1.2 plan. After a third missed attempt the grade keeps
        ``solano_tme_1ghz:slack`` in its pending list, and
@@ -416,8 +417,10 @@ none), and the test or run that covers it. A covering test stays
        left to sign-off's crossings check.
      - CI's run of the grade's configuration, and sign-off's crossings
        check on the grade.
-     - planned: the grade carries no RTL patch (run 26), so CI runs its
-       lock, design and layout steps only
+     - passes in part: the grade carries no RTL patch (run 26), so CI
+       runs its lock, design and layout steps only (19 of 19 CI steps
+       passed on a clean clone before landing); the crossings check passed
+       8 of 8 items in run 27
    * - G4
      - Release 1.2 plan. The locked ``lane_clear`` run took 1,185 to
        1,312 s at gate level at 900 MHz, against sign-off's 1,200 s
@@ -428,7 +431,9 @@ none), and the test or run that covers it. A covering test stays
      - ``patience = 2`` in the grade's configuration, with its reason, and
        the gate-level check run alone on the first routed layout.
      - The grade's gate-level check.
-     - planned
+     - passes: run 27, 24 of 24 items alone on the first routed layout
+       (``lane_clear`` 1,531 to 1,818 s on the final netlist) and again in
+       the two record runs
    * - G5
      - Release 1.2 plan. A spare scan flop with its SI tied is left
        unstitched, and the floorplan check counts every scan flop and fails
@@ -444,7 +449,8 @@ none), and the test or run that covers it. A covering test stays
        sequencer.
      - The floorplan check on the grade's placed layout, and its planted
        fault.
-     - planned
+     - passes: run 27, 528 rules on the placed and final layouts, and the
+       planted flop out of its chain and missing group both caught
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan
