@@ -1038,8 +1038,10 @@ because the tree builder must move their clock pins. They are sinks of
 their region's tree, and the ``seq`` flops join the free branch of the
 nearest regional gate like any other ungated sink, so every spare flop is
 balanced with the flops around it. The spare flops are in no scan chain,
-and the floorplan check leaves them out of its chain rule by name and
-counts each region's group.
+and the floorplan check leaves them out of its chain rule by name, counts
+each region's group, follows each spare flop's clock back through the
+tree's buffers to its region's gate (to no gate for ``seq``), and finds a
+tie cell behind every input of a spare cell but a flop's clock.
 
 Using a spare in a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

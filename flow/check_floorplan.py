@@ -221,6 +221,20 @@ class Netlist:
         net = self.net_of.get((inst, "CLK"))
         return self.clock(net) if net else None
 
+    def clock_gate(self, net, depth=0):
+        # The first clock gate ahead of a clock net through buffers, or None
+        # where the net reaches a port or another driver first
+        driver = self.driver(net)
+        if not driver or driver[0] == "PIN" or depth >= 64:
+            return None
+        inst = driver[0]
+        master = self.master(inst)
+        if master.startswith("ICG"):
+            return inst
+        if BUFFER_PATTERN.match(master) and (inst, "A") in self.net_of:
+            return self.clock_gate(self.net_of[(inst, "A")], depth + 1)
+        return None
+
     def loads_through_buffers(self, net):
         found = []
         seen = set()
@@ -478,6 +492,7 @@ def check_spares(check, layout, netlist, config_text):
     for kind, master, count in zip(group[0::3], group[1::3], group[2::3]):
         wanted[master] += int(count)
     member_of = {name: region for region, members in layout.groups.items() for name in members}
+    sources = dict(zip(clocks[0::2], clocks[1::2]))
     for region in clocks[0::2]:
         pattern = re.compile(rf"^{SPARE_PREFIX}{region.lower()}_[a-z0-9]+_\d+$")
         cells = [name for name in spares if pattern.match(name)]
@@ -492,6 +507,40 @@ def check_spares(check, layout, netlist, config_text):
         unclocked = [name for name in cells if spares[name]["master"].startswith("SDFH")
                      and netlist.flop_clock(name) != "clk_smp"]
         check.expect("spares", not unclocked, f"{len(unclocked)} spare flops of {region} are not on clk_smp")
+
+        # A spare flop hangs on its own region's tree: behind the region's
+        # gate, or behind no gate at all for the group on a port's clock
+        source = sources[region]
+        misplaced = []
+        for name in cells:
+            if not spares[name]["master"].startswith("SDFH"):
+                continue
+            net = netlist.net_of.get((name, "CLK"))
+            gate = netlist.clock_gate(net) if net else None
+            if source in layout.pins:
+                wrong = net is None or gate is not None
+            else:
+                wrong = gate is None or not gate.startswith(source + ".")
+            if wrong:
+                misplaced.append(f"{name} behind {gate or 'no gate'}")
+        check.expect("spare_clocks", not misplaced,
+                     f"{len(misplaced)} spare flops of {region} are not on the tree of {source}"
+                     + (f", such as {misplaced[0]}" if misplaced else ""))
+
+        # Every input of a spare cell but a flop's clock is held by a tie cell
+        open_inputs = []
+        for name in cells:
+            master = spares[name]["master"]
+            for pin, direction in netlist.masters.get(master, {}).get("pins", {}).items():
+                if direction != "INPUT" or (master.startswith("SDFH") and pin == "CLK"):
+                    continue
+                net = netlist.net_of.get((name, pin))
+                driver = netlist.driver(net) if net else None
+                if not driver or driver[0] == "PIN" or not netlist.master(driver[0]).startswith("TIE"):
+                    open_inputs.append(f"{name}/{pin}")
+        check.expect("spare_ties", not open_inputs,
+                     f"{len(open_inputs)} inputs of spare cells in {region} are not tied"
+                     + (f", such as {open_inputs[0]}" if open_inputs else ""))
 
 
 def check_settings(check, config_text, outline):
@@ -552,6 +601,25 @@ def inject(layout, masters, plan, outline, config_text, faults):
             for load in netlist.loads_through_buffers(output):
                 layout.nets[netlist.net_of[load]].remove(load)
                 layout.nets[feed].append(load)
+        elif kind == "spare_clock":
+            # Moves a spare flop of one region onto the free-running clock
+            # port, where it is still on clk_smp but behind no gate
+            name = sorted(n for n, e in layout.components.items()
+                          if n.startswith(f"{SPARE_PREFIX}{fault['region'].lower()}_") and e["master"].startswith("SDFH"))[0]
+            for connections in layout.nets.values():
+                if (name, "CLK") in connections:
+                    connections.remove((name, "CLK"))
+            port_net = layout.pins["clk_smp"]["net"]
+            layout.nets[port_net].append((name, "CLK"))
+        elif kind == "spare_open":
+            # Leaves one input of a spare gate unconnected
+            name = sorted(n for n, e in layout.components.items()
+                          if n.startswith(f"{SPARE_PREFIX}{fault['region'].lower()}_") and not e["master"].startswith("SDFH"))[0]
+            pins = masters[layout.components[name]["master"]]["pins"]
+            pin = sorted(pin for pin, direction in pins.items() if direction == "INPUT")[0]
+            for connections in layout.nets.values():
+                if (name, pin) in connections:
+                    connections.remove((name, pin))
         elif kind == "spare_group":
             prefix = f"{SPARE_PREFIX}{fault['region'].lower()}_"
             for name in [name for name in layout.components if name.startswith(prefix)]:
