@@ -92,6 +92,25 @@ if {$macros == 0 || $legs != [llength $gates] || [llength $trunk_nets] != $legs 
     error "routed_picture: a macro, a routed trunk net or a regional gate is missing"
 }
 
+# SPARE CELLS
+# A grade's spare cells are highlighted group by group; each group gets a
+# count beside it, clear of the region's name at the same centre.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([a-z0-9]+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+        gui::highlight_inst [$inst getName] 3
+        set box [$inst getBBox]
+        dict lappend spare_groups $group [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+}
+dict for {group points} $spare_groups {
+    set right [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+    set ys [lmap point $points {lindex $point 1}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]
+    gui::add_label [expr {$right / $dbu + 1.0}] $y "\u25c6 [llength $points]" "left center" #e060e0 9
+}
+puts "routed_picture: [dict size $spare_groups] groups of spare cells"
+
 # REGION LABELS
 # Each name stands in the region's largest box, at the given fraction of its
 # width and height, clear of the gates and the trunk legs. Smaller boxes carry
@@ -180,6 +199,9 @@ set keys {
     \u25ef #ff4040 "regional clock gate, one for each region"
     \u25a1 #c0c0c0 "region fence"
     \u2588 #3f455d "signal wiring, M2 to M7, dimmed under the fence tint"
+}
+if {[dict size $spare_groups] > 0} {
+    lappend keys \u25c6 #e060e0 "spare cells, highlighted, and the count of each group"
 }
 gui::add_label $notch_x $notch_y $::env(PICTURE_CAPTION) "left center" white 12
 set outline [format "Die %.2f x %.2f um, an L without its north-east quarter" \
