@@ -387,7 +387,8 @@ none), and the test or run that covers it. A covering test stays
      - passes: run 25 grouped 2,925 ends in seven families (598
        failing); run 26 met every family by synthesis at the grade's
        period (+29.0 ps at SS, 11.2% SLVT), with no RTL patch, and run 27
-       met it on the final layout with spares (+42.5 ps at SS, +10.5 ps of hold at FF)
+       met it on the final layout with spares (+42.5 ps at SS, +10.5 ps of
+       hold at FF), which run 28's record run passed (SIGNOFF PASS)
    * - G2
      - Release 1.2 plan. After a third missed attempt the grade keeps
        ``solano_tme_1ghz:slack`` in its pending list, and
@@ -433,7 +434,8 @@ none), and the test or run that covers it. A covering test stays
      - The grade's gate-level check.
      - passes: run 27, 24 of 24 items alone on the first routed layout
        (``lane_clear`` 1,531 to 1,818 s on the final netlist) and again in
-       the two record runs
+       its two record runs; run 28's record run on the final layout, 24 of
+       24 items (``lane_clear`` 1,128 to 1,186 s)
    * - G5
      - Release 1.2 plan. A spare scan flop with its SI tied is left
        unstitched, and the floorplan check counts every scan flop and fails
@@ -450,7 +452,10 @@ none), and the test or run that covers it. A covering test stays
      - The floorplan check on the grade's placed layout, and its planted
        fault.
      - passes: run 27, 528 rules on the placed and final layouts, and the
-       planted flop out of its chain and missing group both caught
+       planted flop out of its chain and missing group both caught; run
+       28, 542 rules with each spare flop's clock followed to its region's
+       gate and a tie behind every spare input, and a spare flop moved onto
+       the free-running clock and an open spare input both caught
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan

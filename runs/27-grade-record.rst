@@ -74,8 +74,7 @@ that layout passed:
    figures: wire_length_um=4.8282e+05 period_ns=1 setup_slack_ns=0.042538 hold_slack_ns=0.010507
 
 Neither record run's row was kept in ``runs/signoff.csv``, since both
-layouts missed the margin. The record run of the final layout has not been
-made yet.
+layouts missed the margin. The record run of the final layout is run 28.
 
 .. list-table::
    :header-rows: 1

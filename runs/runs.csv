@@ -26,3 +26,4 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 25-grade-failing-set,53350,timing of release 1.1's final layout at 1.000 ns,-0.057,-10.558,,0,0,8893,51.7,4,25-grade-failing-set.rst
 26-grade-first-layout,54140,final 1 GHz layout without spares (sign-off without gate level),0.029,0.000,0.010,0,0,8979,52.1,600,26-grade-first-layout.rst
 27-grade-record,54140,final 1 GHz layout with spares (two record runs and a slack check; record not kept),0.043,0.000,0.011,0,0,8983,52.1,4400,27-grade-record.rst
+28-grade-record-run,54140,final 1 GHz layout with spares (record run; sign-off PASS),0.043,0.000,0.011,0,0,8982,52.1,3710,28-grade-record-run.rst

@@ -27,3 +27,17 @@ solano_tme-eco,setup_slack_ns,0.058319
 solano_tme-eco,synth_cells,53343
 solano_tme-eco,timed_endpoints,37672
 solano_tme-eco,wire_length_um,473233
+solano_tme_1ghz,bench_sweep_cycles,2096
+solano_tme_1ghz,cell_area_um2,8982.15
+solano_tme_1ghz,core_area_um2,33381.8
+solano_tme_1ghz,die_area_um2,34437.4
+solano_tme_1ghz,excepted_endpoints,184
+solano_tme_1ghz,exceptions,16
+solano_tme_1ghz,hold_slack_ns,0.010507
+solano_tme_1ghz,max_delays_ns,1
+solano_tme_1ghz,period_ns,1
+solano_tme_1ghz,power_mw,33.7074
+solano_tme_1ghz,setup_slack_ns,0.042538
+solano_tme_1ghz,synth_cells,54133
+solano_tme_1ghz,timed_endpoints,37606
+solano_tme_1ghz,wire_length_um,482818
