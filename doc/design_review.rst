@@ -402,7 +402,12 @@ none), and the test or run that covers it. A covering test stays
        without the release bars, and the README would say that it is not
        signed off.
      - The release run of release 1.2.
-     - planned
+     - passes: run 29 ran ``make signoff SIGNOFF_ARGS=--release`` on a
+       clean clone, and all three configurations gave SIGNOFF PASS under
+       the release bars, since the grade met its targets and keeps no
+       pending row. The fallback, the grade without the bars through
+       ``SIGNOFF_ARGS_1GHZ``, was not needed and was not run in a release
+       run.
    * - G3
      - Release 1.2 plan. A timing patch that makes the ACS winner decode
        prefer the higher index on a tie passes the equivalence of the

@@ -75,6 +75,16 @@ modes and ports. For the SoC:
   registers, 277.6 ps at SS and 165.7 ps at FF (run 27), and its SDC views
   name the grade's reference pins. Its largest insertion is 306.2 ps at SS
   and 181.6 ps at FF (run 27), within the same 350 ps budget.
+- The grade's timing models differ from release 1.1's at the boundary
+  (run 29, a comparison of the two sets of functional models, not a
+  check). At SS the status outputs ``stat_done`` and ``stat_overflow``
+  come out up to 260 and 183 ps later than in release 1.1, still within
+  their 550 ps budget (sign-off's output setup slack +164 ps). The
+  sample inputs' setup and hold arcs move by -33 to +37 ps, the ring
+  inputs' by -25 to +28 ps, and the ring outputs come out 9 to 18 ps
+  sooner. The scan ports' arcs differ by up to 533 ps, since each chain
+  of the grade is stitched by location in its own layout. A top that
+  closed timing with release 1.1's models must be timed again.
 
 Pins and the notch
 ------------------
