@@ -4,6 +4,7 @@ import json
 import os
 import re
 import sys
+import traceback
 from collections import defaultdict
 from pathlib import Path
 
@@ -430,13 +431,15 @@ def check_regions(check, layout, plan):
         check.expect("regions", outside == 0, f"{outside} cells of {region} lie outside it")
 
 
-def check_chains(check, layout, netlist, chains, ring_chain):
+def check_chains(check, layout, netlist, chains, ring_chain, used=None):
     # Spare flops stay out of the chains, with D, SI and SE tied, until a
     # metal-only ECO stitches one in. They are known by name alone, so a
-    # functional flop that misses its chain still fails.
+    # functional flop that misses its chain still fails. A spare flop that
+    # the ECO plan uses is held to the chains like any other.
     scan_flops = {name for name, entry in layout.components.items()
-                  if entry["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+                  if entry["master"].startswith("SDFH") and (not name.startswith(SPARE_PREFIX) or name in (used or ()))}
     seen = set()
+    chain_of = {}
     lengths = {}
     for chain in range(chains):
         start = netlist.port_net.get(f"scan_in[{chain}]")
@@ -460,6 +463,7 @@ def check_chains(check, layout, netlist, chains, ring_chain):
             clocks.add(netlist.flop_clock(inst))
             current = netlist.net_of.get((inst, "QN"))
         seen.update(flops)
+        chain_of.update((flop, chain) for flop in flops)
         if not ended:
             check.expect("chains", False, f"chain {chain} does not reach scan_out[{chain}]")
             continue
@@ -473,6 +477,13 @@ def check_chains(check, layout, netlist, chains, ring_chain):
     smp = [length for chain, length in lengths.items() if chain != ring_chain]
     if smp:
         check.expect("chains", max(smp) - min(smp) <= 1, f"clk_smp chains hold {min(smp)} to {max(smp)} flops")
+
+    # Spare flops that the ECO plan uses
+    for name in sorted(scan_flops & set(used or ())):
+        chain = chain_of.get(name)
+        check.expect("members", chain is not None, f"{name} is used by the ECO plan but in no chain")
+        if chain is not None and netlist.flop_clock(name) == "clk_smp":
+            check.expect("chains", chain != ring_chain, f"{name} is on clk_smp but in the clk_ring chain {chain}")
     return lengths
 
 
@@ -481,7 +492,13 @@ def tcl_list(config_text, name):
     return match.group(1).split() if match else []
 
 
-def check_spares(check, layout, netlist, config_text):
+def spare_names(layout, config_text):
+    regions = tcl_list(config_text, "SPARE_CLOCKS")[0::2]
+    pattern = re.compile(rf"^{SPARE_PREFIX}({'|'.join(region.lower() for region in regions)})_[a-z0-9]+_\d+$")
+    return {name for name in layout.components if regions and pattern.match(name)}
+
+
+def check_spares(check, layout, netlist, config_text, used=None):
     clocks = tcl_list(config_text, "SPARE_CLOCKS")
     group = tcl_list(config_text, "SPARE_GROUP")
     spares = {name: entry for name, entry in layout.components.items() if name.startswith(SPARE_PREFIX)}
@@ -527,20 +544,50 @@ def check_spares(check, layout, netlist, config_text):
                      f"{len(misplaced)} spare flops of {region} are not on the tree of {source}"
                      + (f", such as {misplaced[0]}" if misplaced else ""))
 
-        # Every input of a spare cell but a flop's clock is held by a tie cell
+        # Every input of a spare cell but a flop's clock is held by a tie cell,
+        # unless the ECO plan uses the cell
         open_inputs = []
+        unlisted = []
+        listed_inputs = []
+        unloaded = []
         for name in cells:
             master = spares[name]["master"]
             for pin, direction in netlist.masters.get(master, {}).get("pins", {}).items():
+                net = netlist.net_of.get((name, pin))
+                if direction == "OUTPUT" and used is not None and name in used:
+                    loads = [(inst, load) for inst, load in layout.nets.get(net, []) if (inst, load) != (name, pin)
+                             and (netlist.direction(inst, load) == "INPUT" if inst in layout.components
+                                  else inst == "PIN" and layout.pins.get(load, {}).get("direction") == "OUTPUT")]
+                    if not loads:
+                        unloaded.append(f"{name}/{pin}")
                 if direction != "INPUT" or (master.startswith("SDFH") and pin == "CLK"):
                     continue
-                net = netlist.net_of.get((name, pin))
                 driver = netlist.driver(net) if net else None
-                if not driver or driver[0] == "PIN" or not netlist.master(driver[0]).startswith("TIE"):
+                tied = bool(driver) and driver[0] != "PIN" and netlist.master(driver[0]).startswith("TIE")
+                if used is None:
+                    if not tied:
+                        open_inputs.append(f"{name}/{pin}")
+                elif name in used:
+                    if not driver or tied:
+                        listed_inputs.append(f"{name}/{pin} {'tied' if tied else 'open'}")
+                elif not driver:
                     open_inputs.append(f"{name}/{pin}")
+                elif not tied:
+                    unlisted.append(f"{name}/{pin}")
         check.expect("spare_ties", not open_inputs,
                      f"{len(open_inputs)} inputs of spare cells in {region} are not tied"
                      + (f", such as {open_inputs[0]}" if open_inputs else ""))
+        if used is None:
+            continue
+        check.expect("spare_ties", not unlisted,
+                     f"{len(unlisted)} inputs of spare cells in {region} are driven by the function, but the ECO plan"
+                     " does not list their cells" + (f", such as {unlisted[0]}" if unlisted else ""))
+        check.expect("spare_ties", not listed_inputs,
+                     f"{len(listed_inputs)} inputs of spare cells that the ECO plan uses in {region} are open or tied"
+                     + (f", such as {listed_inputs[0]}" if listed_inputs else ""))
+        check.expect("spare_ties", not unloaded,
+                     f"{len(unloaded)} outputs of spare cells that the ECO plan uses in {region} drive no load"
+                     + (f", such as {unloaded[0]}" if unloaded else ""))
 
 
 def check_settings(check, config_text, outline):
@@ -558,7 +605,14 @@ def check_wires(check, layout):
 
 
 # FAULT INJECTION
-def inject(layout, masters, plan, outline, config_text, faults):
+def stop(message):
+    # Exit code 1 means that injected faults were caught, so a run that
+    # cannot check stops with its own code
+    print(message, file=sys.stderr)
+    sys.exit(3)
+
+
+def inject(layout, masters, plan, outline, config_text, used, faults):
     for fault in faults:
         kind = fault["fault"]
         if kind == "outline":
@@ -589,13 +643,17 @@ def inject(layout, masters, plan, outline, config_text, faults):
             first, second = (f"scan_in[{index}]" for index in fault["chains"])
             layout.pins[first]["net"], layout.pins[second]["net"] = layout.pins[second]["net"], layout.pins[first]["net"]
         elif kind == "unchained":
-            # Takes the flop at a position of a chain out of it and joins its
-            # neighbours, as a stitch that missed one flop would
+            # Takes a named flop, or the flop at a position of a chain, out of
+            # its chain and joins its neighbours, as a stitch that missed one
+            # flop would
             netlist = Netlist(layout, masters)
-            output = netlist.port_net[f"scan_in[{fault['chain']}]"]
-            for _ in range(fault["position"]):
-                flop = netlist.loads_through_buffers(output)[0][0]
-                output = netlist.net_of[(flop, "QN")]
+            flop = fault.get("instance")
+            if flop is None:
+                output = netlist.port_net[f"scan_in[{fault['chain']}]"]
+                for _ in range(fault["position"]):
+                    flop = netlist.loads_through_buffers(output)[0][0]
+                    output = netlist.net_of[(flop, "QN")]
+            output = netlist.net_of[(flop, "QN")]
             feed = netlist.net_of[(flop, "SI")]
             layout.nets[feed].remove((flop, "SI"))
             for load in netlist.loads_through_buffers(output):
@@ -612,20 +670,26 @@ def inject(layout, masters, plan, outline, config_text, faults):
             port_net = layout.pins["clk_smp"]["net"]
             layout.nets[port_net].append((name, "CLK"))
         elif kind == "spare_open":
-            # Leaves one input of a spare gate unconnected
+            # Leaves one input of an unused spare gate unconnected
             name = sorted(n for n, e in layout.components.items()
-                          if n.startswith(f"{SPARE_PREFIX}{fault['region'].lower()}_") and not e["master"].startswith("SDFH"))[0]
+                          if n.startswith(f"{SPARE_PREFIX}{fault['region'].lower()}_")
+                          and not e["master"].startswith(("SDFH", "TIE")) and n not in (used or ()))[0]
             pins = masters[layout.components[name]["master"]]["pins"]
             pin = sorted(pin for pin, direction in pins.items() if direction == "INPUT")[0]
             for connections in layout.nets.values():
                 if (name, pin) in connections:
                     connections.remove((name, pin))
+        elif kind == "unlisted":
+            # Drops a spare cell that the ECO uses from the plan's list
+            if used is None or fault["instance"] not in used:
+                stop(f"check: fault unlisted needs {fault['instance']} in the list of --used-spares")
+            used.discard(fault["instance"])
         elif kind == "spare_group":
             prefix = f"{SPARE_PREFIX}{fault['region'].lower()}_"
             for name in [name for name in layout.components if name.startswith(prefix)]:
                 del layout.components[name]
         else:
-            raise SystemExit(f"check: unknown fault {kind}")
+            stop(f"check: unknown fault {kind}")
     return config_text
 
 
@@ -637,11 +701,13 @@ def main():
     parser.add_argument("--config", nargs="+", default=["flow/config.tcl"],
                         help="the flow's settings, a grade's own file after the common one")
     parser.add_argument("--inject", nargs="+", help="faults to apply before checking; the run must then fail on each rule named")
+    parser.add_argument("--used-spares", metavar="PLAN.json",
+                        help="a metal ECO plan, whose cells are the spare cells that the ECO connects")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
-        sys.exit("check: FLOW_HOME is not set, so the cell views cannot be read")
+        stop("check: FLOW_HOME is not set, so the cell views cannot be read")
     lef_dir = Path(flow_home) / "platforms" / "asap7" / "lef"
     masters = read_lef([lef_dir / name for name in LEF_FILES])
     layout = Layout(args.def_file)
@@ -651,10 +717,18 @@ def main():
     chains = int(re.findall(r"^set SCAN_CHAINS (\d+)", config_text, re.M)[-1])
     ring_chain = int(re.findall(r"^set SCAN_RING_CHAIN (\d+)", config_text, re.M)[-1])
 
+    used = None
+    if args.used_spares:
+        used = set(json.loads(Path(args.used_spares).read_text())["cells"])
+        strangers = sorted(used - spare_names(layout, config_text))
+        if strangers:
+            parser.error(f"{len(strangers)} cells of {args.used_spares} are not spare cells of the layout, such as {strangers[0]}")
+        print(f"floorplan check: {len(used)} spare cells are used by {args.used_spares}")
+
     expected_rules = set()
     if args.inject:
         faults = [fault for name in args.inject for fault in json.loads(Path(name).read_text())]
-        config_text = inject(layout, masters, plan, outline, config_text, faults)
+        config_text = inject(layout, masters, plan, outline, config_text, used, faults)
         expected_rules = {fault["rule"] for fault in faults}
 
     check = Check()
@@ -665,8 +739,8 @@ def main():
     check_gates(check, layout, plan)
     check_regions(check, layout, plan)
     netlist = Netlist(layout, masters)
-    lengths = check_chains(check, layout, netlist, chains, ring_chain)
-    check_spares(check, layout, netlist, config_text)
+    lengths = check_chains(check, layout, netlist, chains, ring_chain, used)
+    check_spares(check, layout, netlist, config_text, used)
     check_settings(check, config_text, outline)
     check_wires(check, layout)
 
@@ -692,4 +766,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        status = 3
+    sys.exit(status)
