@@ -304,9 +304,11 @@ registers are ignored, and ``COMMAND`` reads 0. All of these end ``DONE``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5354_0200 + LANES
-     - 31:16 0x5354, 15:8 version 2 (1 in release 1.0 and 1.0.1), 7:0
-       ``LANES``
+     - 0x5354_0300 + LANES in release 1.3, 0x5354_0200 + LANES in
+       release 1.1 and 1.2
+     - 31:16 0x5354, 15:8 version, 7:0 ``LANES``. The version is 3 in
+       release 1.3 (1 GHz grade only), 2 in release 1.1 (the 900 MHz
+       grade) and 1.2, and 1 in release 1.0 and 1.0.1
    * - 0x0001
      - ``CTRL``
      - RW
@@ -316,7 +318,9 @@ registers are ignored, and ``COMMAND`` reads 0. All of these end ``DONE``.
      - ``FLAGS``
      - W1C
      - 0
-     - 0 ``done``, 1 ``sector_lost``, 2 ``event_lost``, 3 ``short_sector``
+     - 0 ``done``, 1 ``sector_lost``, 2 ``event_lost``, 3 ``short_sector``,
+       4 ``clear_done`` (release 1.3 only, reads 0 in release 1.1 and 1.2
+       and in the 900 MHz grade)
    * - 0x0003
      - ``STATUS``
      - RO
@@ -402,6 +406,28 @@ while a clear runs or waits, whatever its lanes. ``STATUS`` bit 6 is 1 while
 a clear of any lanes waits, and bit 5 while one runs. Lane clears came with
 release 1.1 (``ID`` version 2).
 
+A clear runs for 257 ``clk_smp`` cycles from the edge at which it starts,
+one start cycle and 256 counter writes, and ``STATUS`` bit 5 is 1 for
+exactly those cycles. A clear that waits for a sweep starts at the edge
+after the one at which ``stat_done`` rises. A clear that waits for another
+starts at the edge after the one at which the other writes its 256th
+counter, so bit 5 is 0 for that one cycle between them.
+
+Release 1.3 of the 1 GHz grade adds ``FLAGS.clear_done`` (bit 4), which
+tells the host that a clear has ended, and raises ``ID`` version to 3. The
+flag is set at the ``clk_smp`` edge that ends the first cycle in which
+``STATUS`` bit 5 is 0 again after a clear ran. That is one cycle after the
+edge at which the clear writes its 256th counter, so a clear that waited
+for a sweep sets it 259 cycles after ``stat_done`` rises. Every clear sets
+it: ``COMMAND.clear``, ``COMMAND.clear_lane`` and the clear of every lane
+that follows each ``clk_smp`` reset. A ``COMMAND`` write that names no built
+lane runs no clear and sets nothing. Like bits 0 to 3, the flag stays set
+until the host writes ``FLAGS`` with bit 4 set, and a write that sets
+several bits clears them all at the same edge. ``clear_done`` reaches
+neither ``stat_done`` nor ``stat_overflow``, and the ports and their
+timing are as in release 1.2. Every clear that the host asked for is over
+when ``clear_done`` is 1 and ``STATUS`` bits 5 and 6 are both 0.
+
 Resets
 ------
 
@@ -432,6 +458,11 @@ cycles after the port rises.
        more after
    * - tally read after a ``clk_smp`` reset
      - waits for the clear that follows the reset, then returns 0
+   * - ``FLAGS`` read after a ``clk_smp`` reset (release 1.3)
+     - every flag is 0 until the clear that follows the reset ends, which
+       sets ``clear_done`` 265 to 269 ``clk_smp`` cycles after
+       ``rst_smp_n`` rises. A read whose byte 1 passes 150 ns or less after
+       the port rises returns 0 if it is served
    * - ``rst_ring_n`` low
      - ``ring_out_frame`` and ``ring_out_data`` are 0 within three
        ``clk_ring`` cycles, so no frame is forwarded or answered, and all
@@ -445,6 +476,10 @@ cycles after the port rises.
        low, so the tail of a cut frame is not forwarded. A frame whose
        byte 0 arrives 12 or more ``clk_ring`` cycles after the port rises is
        handled normally
+   * - ``FLAGS`` read after a ``clk_ring`` reset (release 1.3)
+     - a ring reset leaves the flags as they are, and a clear that ends
+       during it sets ``clear_done``. A read whose byte 0 arrives 12
+       ``clk_ring`` cycles after the port rises returns them as they stand
 
 Colliding requests
 ------------------
@@ -485,13 +520,25 @@ Colliding requests
        only behind a sweep or a running clear, and a clear that waits behind
        a running one shows both bits. ``STATUS`` does not tell which lanes a
        clear holds
-   * - ``rst_smp_n`` while a lane clear waits or runs
-     - the lane clear is dropped, and the clear that follows the reset
-       clears every lane
-   * - ``rst_ring_n`` while a lane clear waits or runs
-     - the clear goes on and ends as without the reset. A ``COMMAND`` write
-       whose access the reset cancels has taken effect if the ``clk_smp``
-       side performed it (see Resets)
+   * - ``rst_smp_n`` while a clear waits or runs
+     - the clear is dropped, and the clear that follows the reset clears
+       every lane. ``clear_done`` returns to 0 with every register, and the
+       clear that follows the reset sets it when it ends
+   * - ``rst_ring_n`` while a clear waits or runs
+     - the clear goes on and ends as without the reset, and sets
+       ``clear_done`` when it ends. A ``COMMAND`` write whose access the
+       reset cancels has taken effect if the ``clk_smp`` side performed it
+       (see Resets)
+   * - a clear ends while another clear waits (release 1.3)
+     - ``STATUS`` bit 5 is 0 for exactly one cycle, with bit 6 still 1, and
+       the waiting clear starts at the edge that ends that cycle.
+       ``clear_done`` is set at that edge by the end of the first clear and
+       again when the second ends, so a host that cleared it in between
+       sees it set again
+   * - ``COMMAND.clear`` while a lane clear runs (release 1.3)
+     - the clear of every lane waits and runs after the lane clear, as any
+       clear that meets a running one. Each of the two ends sets
+       ``clear_done``
    * - first access after a lane clear ends
      - served normally. A read of a cleared lane returns 0 plus any item
        counted since, and a read of another lane its count
@@ -514,6 +561,11 @@ Colliding requests
      - taken if nothing is outstanding. The new result replaces the old
    * - W1C write of a flag in the cycle the flag is set
      - the flag stays set
+   * - W1C write of ``clear_done`` in the cycle in which a clear ends
+       (release 1.3)
+     - ``clear_done`` stays set. A W1C write that takes effect at the edge
+       at which the clear sets the flag leaves it 1, and one that takes
+       effect an edge later leaves it 0
    * - ``CTRL.hold`` set while a sweep runs
      - the sweep runs to ``done``. No further sweep starts while hold is 1
    * - ``CTRL.hold`` written as a sweep is about to start
@@ -525,6 +577,21 @@ Colliding requests
        only with ``CTRL.hold`` set and no sweep running
    * - sectors while hold is set and both buffers are full
      - ignored, ``FLAGS.sector_lost`` and ``stat_overflow`` are set
+
+Clock phases in simulation
+--------------------------
+
+At 1 GHz the ring's 10 ns period is exactly ten ``clk_smp`` periods, so a
+testbench with both clocks at their nominal periods puts every ring edge at
+one phase of ``clk_smp``. The testbench of release 1.3 therefore makes one
+run with ``clk_ring`` at 10.007 ns. At the testbench's 1 ps resolution
+10,007 ps and 1,000 ps have no common factor, so each ring edge falls 7 ps
+later in the ``clk_smp`` cycle than the one before, and 1,000 ring cycles
+visit all 1,000 phases. The run makes sweeps, clears, tally reads and
+``clear_done`` checks for at least 2,000 ring cycles and fails unless ring
+edges met every phase. The other runs keep the ring at 10 ns, since some
+of them step accesses one ``clk_smp`` cycle at a time against
+``stat_done``.
 
 Scan
 ----
@@ -538,7 +605,8 @@ ignored.
 
 Release 1.1 added one flop to each of chains 0, 4, 6, 7, 13 and 14, so the
 chains and their polarity (the bit at ``scan_out[n]`` against the bit that
-entered ``scan_in[n]``) are:
+entered ``scan_in[n]``) are as below, in the 900 MHz grade and in release
+1.2 of the 1 GHz grade, whose own stitching gave the same lengths:
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +626,22 @@ entered ``scan_in[n]``) are:
 
 In release 1.0 and 1.0.1, chains 0, 3, 4, 6, 7, 11, 13 and 14 held 582
 flops and kept the polarity, and the others held 583 and inverted.
+
+Release 1.3 stitches three spare flops of the 1 GHz grade into chains 3, 10
+and 11, so its chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - polarity
+   * - 0 to 9, 11 to 14
+     - 583
+     - inverted
+   * - 10
+     - 584
+     - same
+   * - 15
+     - 160
+     - same
