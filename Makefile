@@ -39,7 +39,9 @@ GRADE_FILES := $(if $(GRADE),$(wildcard grade/*.patch))
 include tools/tools.mk
 include flow/flow.mk
 include flow/patch.mk
+include flow/metal.mk
 -include tb/bench.mk
+include tb/metal.mk
 -include model/model.mk
 -include formal/formal.mk
 
@@ -51,20 +53,18 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# From a clean checkout, release 1.0.1 through its ECO to the GDS, the
-# release 1.1 patch on that database to its own GDS, and the 1 GHz grade
-# from synthesis to its GDS. The three configurations are signed off side by
-# side (one after the other when any run records, since each writes
-# runs/signoff.csv), then the project's own checks of what sign-off does not
-# measure or leaves to random cycles run on each, with the flow's own final
-# timing beside sign-off's. Every check runs even after another fails, and
-# the target fails if any did.
+# From a clean checkout, two build chains run side by side: release 1.0.1 to
+# its GDS and then the release 1.1 patch on its database, and the 1 GHz grade
+# to its GDS and then the release 1.3 metal ECO on its database. Each
+# configuration is signed off as soon as its own GDS is written, and the
+# project's own checks of what sign-off does not measure or leaves to random
+# cycles follow on its final layout, with the flow's own final timing beside
+# sign-off's. Every check runs even after another fails, and the target fails
+# if any did.
 # SIGNOFF_ARGS applies to every configuration, and SIGNOFF_ARGS_RELEASED,
-# SIGNOFF_ARGS_ECO and SIGNOFF_ARGS_1GHZ replace it for one, so that the
-# release bars can apply to some and not to others. --record writes a run's
-# figures to runs/signoff.csv.
-# SIGNOFF_JOBS sets each sign-off run's parallel jobs apart from the layout
-# tool's THREADS, which must stay at 4 for the layouts to repeat exactly.
+# SIGNOFF_ARGS_ECO, SIGNOFF_ARGS_1GHZ and SIGNOFF_ARGS_METAL replace it for
+# one, so that the release bars can apply to some and not to others.
+# --record writes a run's figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PATCH_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco
 GRADE_BUILD := build/1ghz
@@ -73,40 +73,99 @@ SIGNOFF_ARGS ?=
 SIGNOFF_ARGS_RELEASED ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_ECO ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_1GHZ ?= $(SIGNOFF_ARGS)
-SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_RECORDS := $(findstring --record,$(SIGNOFF_ARGS_RELEASED) $(SIGNOFF_ARGS_ECO) $(SIGNOFF_ARGS_1GHZ))
-SIGNOFF_RELEASED = $(SIGNOFF) run signoff/solano_tme.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	$(SIGNOFF_ARGS_RELEASED) > $(BUILD)/signoff/$(TOP).log 2>&1
-SIGNOFF_PATCHED = $(SIGNOFF) run signoff/solano_tme_eco.toml --out $(PATCH_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	$(SIGNOFF_ARGS_ECO) > $(BUILD)/signoff/$(TOP)-eco.log 2>&1
-SIGNOFF_GRADE = $(SIGNOFF) run signoff/solano_tme_1ghz.toml --out $(GRADE_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
-	$(SIGNOFF_ARGS_1GHZ) > $(GRADE_BUILD)/signoff/$(TOP)_1ghz.log 2>&1
+SIGNOFF_ARGS_METAL ?= $(SIGNOFF_ARGS)
 
-.PHONY: grade-gds own-checks
+# Four sign-off runs can overlap, so each takes a quarter of the cores (at
+# least one job). SIGNOFF_JOBS is apart from the layout tool's THREADS, which
+# must stay at 4 for the layouts to repeat exactly. The two ECO layouts are
+# built beside the first two sign-off runs and add their THREADS on top. This
+# is accepted, since the ECO stages are short beside a sign-off run.
+SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 4 )); echo $$(( jobs > 0 ? jobs : 1 )))
+
+# Every recording run rewrites runs/signoff.csv, so it holds this lock while
+# it runs and recording runs go one after another.
+SIGNOFF_RECORD_LOCK := build/signoff/record.lock
+
+# One configuration: sign-off of $(1) into $(2) with the arguments $(3), then
+# the own checks $(4), logged in $(5).log and $(5)-checks.log
+define signoff_run
+	mkdir -p build/signoff $(dir $(5))
+	status=0; \
+	$(if $(findstring --record,$(3)),flock $(SIGNOFF_RECORD_LOCK)) $(SIGNOFF) run $(1) --out $(2) \
+	    -j $(SIGNOFF_JOBS) $(3) > $(5).log 2>&1 || status=1; \
+	echo "$(1): $$(tail -n 1 $(5).log)"; \
+	if $(MAKE) $(4) > $(5)-checks.log 2>&1; then \
+	    echo "make $(4): passed" >> $(5)-checks.log; \
+	else \
+	    echo "make $(4): FAILED" >> $(5)-checks.log; \
+	    status=1; \
+	fi; \
+	exit $$status
+endef
+
+SIGNOFF_LOGS := build/signoff/$(TOP).log build/signoff/$(TOP)-checks.log \
+	build/signoff/$(TOP)-eco.log build/signoff/$(TOP)-eco-checks.log \
+	$(GRADE_BUILD)/signoff/start-def.log \
+	$(GRADE_BUILD)/signoff/$(TOP)_1ghz.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz-checks.log \
+	$(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco-checks.log
+
+.PHONY: grade-gds grade-start-def eco-layout metal-layout own-checks
+.PHONY: signoff-released signoff-eco signoff-grade signoff-metal
+
+# At most four recipes run at once: a sign-off run and an ECO layout in each
+# chain, then four sign-off runs. A recipe's output is printed when it ends,
+# so that the stage logs of the two chains do not interleave.
+signoff:
+	test -z "$(GRADE)" || { echo "make signoff builds every grade and takes no GRADE"; exit 1; }
+	mkdir -p build/signoff $(GRADE_BUILD)/signoff
+	rm -f $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) -k -j 4 --output-sync=target --no-print-directory signoff-released signoff-eco signoff-grade signoff-metal || status=1; \
+	for log in $(SIGNOFF_LOGS); do \
+	    echo "=== $$log"; \
+	    cat $$log || status=1; \
+	done; \
+	echo "=== verdicts"; \
+	for log in $(SIGNOFF_LOGS); do \
+	    echo "$$log: $$(tail -n 1 $$log 2>/dev/null || echo 'not written, since its layout did not build')"; \
+	done; \
+	exit $$status
 
 grade-gds:
 	$(MAKE) GRADE=1ghz gds
 
-signoff: gds patch-gds grade-gds
-	mkdir -p $(BUILD)/signoff $(GRADE_BUILD)/signoff
-	status=0; \
-	if [ -n "$(SIGNOFF_RECORDS)" ]; then \
-	    $(SIGNOFF_RELEASED) || status=1; \
-	    $(SIGNOFF_PATCHED) || status=1; \
-	    $(SIGNOFF_GRADE) || status=1; \
+# Release 1.3 is a metal ECO of the grade's final DEF as run 28 built it, so
+# the rebuilt DEF must match the committed hash before the ECO starts.
+grade-start-def: grade-gds
+	mkdir -p $(GRADE_BUILD)/signoff
+	if sha256sum --check grade/eco/start.sha256 > $(GRADE_BUILD)/signoff/start-def.log 2>&1; then \
+	    echo "release 1.2 rebuilt to the DEF that release 1.3 starts from" >> $(GRADE_BUILD)/signoff/start-def.log; \
 	else \
-	    $(SIGNOFF_RELEASED) & released=$$!; \
-	    $(SIGNOFF_PATCHED) & patched=$$!; \
-	    $(SIGNOFF_GRADE) & grade=$$!; \
-	    wait $$released || status=1; \
-	    wait $$patched || status=1; \
-	    wait $$grade || status=1; \
-	fi; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)-eco.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz.log; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) patch-checks || status=1; \
-	$(MAKE) GRADE=1ghz own-checks || status=1; \
-	exit $$status
+	    echo "FAILED: release 1.2 did not rebuild to the DEF that release 1.3 starts from" \
+	        >> $(GRADE_BUILD)/signoff/start-def.log; \
+	    cat $(GRADE_BUILD)/signoff/start-def.log; \
+	    exit 1; \
+	fi
+
+# An ECO layout starts once its release's GDS is written. Like the sign-off
+# run beside it, it only reads that release's final database.
+eco-layout: gds
+	$(MAKE) patch-gds
+
+metal-layout: grade-start-def
+	$(MAKE) GRADE=1ghz metal-gds
+
+signoff-released: gds
+	$(call signoff_run,signoff/solano_tme.toml,$(SIGNOFF_OUT),$(SIGNOFF_ARGS_RELEASED),own-checks,build/signoff/$(TOP))
+
+signoff-eco: eco-layout
+	$(call signoff_run,signoff/solano_tme_eco.toml,$(PATCH_SIGNOFF_OUT),$(SIGNOFF_ARGS_ECO),patch-checks,build/signoff/$(TOP)-eco)
+
+signoff-grade: grade-gds
+	$(call signoff_run,signoff/solano_tme_1ghz.toml,$(GRADE_SIGNOFF_OUT),$(SIGNOFF_ARGS_1GHZ),GRADE=1ghz own-checks,$(GRADE_BUILD)/signoff/$(TOP)_1ghz)
+
+signoff-metal: metal-layout
+	$(call signoff_run,signoff/solano_tme_1ghz_eco.toml,$(METAL_SIGNOFF_OUT),$(SIGNOFF_ARGS_METAL),GRADE=1ghz metal-checks,$(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco)
 
 # The own checks of one final layout: scan shift through every chain, clock
 # figures, the floorplan check, the four-state start-up, the offset units'
