@@ -15,7 +15,9 @@ Solano-TME release 1.1 ECO plan). ``make handoff`` writes them into
 rebuilt release database into ``build/handoff-1.0.1/``, and holds the two
 sets against each other (below). The same run writes the 1 GHz grade's
 views into ``build/1ghz/handoff/`` and holds the grade's abstract against
-release 1.1's (section The 1 GHz grade). Release 1.0.1's views came from the
+release 1.1's (section The 1 GHz grade), and release 1.3's views, those of
+the grade's metal-only ECO, into ``build/1ghz/handoff-1.3/``, held against
+the grade's (section Release 1.3). Release 1.0.1's views came from the
 database of run 21, whose layout is that of release 1.0 (run 19). The
 figures below come from run 24, the release run of release 1.1 (a clean
 clone of commit 05e8d2c), unless another run is named. Its ECO layout,
@@ -97,7 +99,11 @@ back into the timer before the constraints are read.
   layer from the pin's inner end to the outline, as wide as the pin plus
   the layer's largest spacing (0.072 um on M4 to M7) on each side. It
   leaves the M9 supply straps uncovered, and drops the obstruction of the
-  Pad layer, on which the block draws nothing. The technology LEF has no
+  Pad layer, on which the block draws nothing. The ``VDD`` and ``VSS`` pins
+  are moved after the signal pins, where a database built stage by stage
+  has them. A database read from a DEF, such as release 1.3's, lists them
+  first, and its abstract would differ from the last release's in order
+  alone. The technology LEF has no
   overlap layer, so the LEF's size stays the bounding box of 262.44 x
   131.22 um. The integration notes say how the SoC places its front end in
   the notch.
@@ -453,6 +459,87 @@ that they give, since the rest follows from the outline and the pins.
 and ``smp_data[41]`` swapped, and no abstract at all. The first fails on
 the pin's shapes, the second on the order along the notch's south edge
 and on both pins' shapes, and the third exits with 2.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO of the 1 GHz grade
+(``make GRADE=1ghz metal-gds``). It keeps release 1.2's cells in their
+places and wires spare cells on M1 to M4 for ``FLAGS.clear_done`` and
+``ID`` version 3. ``make handoff`` writes its 14 views from the ECO's final
+database (``build/1ghz/eco/flow/final``) into ``build/1ghz/handoff-1.3/``
+with a make of the grade, so the SDC views, clock targets and trunk regions
+are the grade's, as above. ``make handoff-views`` takes the ECO's flow
+folder as a flow of the 1 GHz grade and of no other. The views are read
+back with the same 35 items and the same scratch top.
+
+Two checks then hold release 1.3 against release 1.2, both written in the
+same run:
+
+- The abstract must equal release 1.2's byte for byte (``cmp``). A metal
+  change moves no pin and no outline, so any difference fails the target.
+- Every table of every arc of the six models must lie within 1% or 0.5 ps
+  of release 1.2's, or the arc must be explained in
+  ``grade/eco/model_differences.json`` with a bound on its change
+  (``flow/view_compare.py``, as for release 1.1).
+
+The first ``make handoff`` on the ECO's first layout wrote an abstract
+whose ``VDD`` and ``VSS`` pins came before the signal pins, with every
+line otherwise equal, since the ECO's database is read from a DEF.
+``flow/handoff.py lef`` now writes the supply pins last. The LEF is then
+byte for byte release 1.2's, and release 1.0.1's, 1.1's and 1.2's
+abstracts came out unchanged.
+
+Only the coupling of the ECO's new wires reaches the ports. Three ports
+moved beyond the bound, each through a net that kept its own wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - largest change
+     - cause
+   * - ``rst_smp_n`` recovery (setup arc), both modes
+     - -2.1 ps at SS, -1.4 ps at TT, -1.0 ps at FF
+     - 0.93 fF more coupling on ``clk_free_cap5750``, the free-running
+       clock of ``u_rst_smp.stage_q[0]``, from ``eco_chain3`` and
+       ``net7990``, so the clock arrives 1.4 ps later with 2.4 ps more
+       slew
+   * - ``scan_in[10]`` setup and hold, both modes
+     - +1.4 / -1.3 ps at SS, +1.0 / -0.9 ps at FF
+     - 0.51 fF more coupling on ``net4150`` from ``eco_clear_done_far``
+   * - ``smp_valid`` setup, both modes, and hold in ``func``
+     - +1.4 / -1.3 ps at SS, +0.8 / -0.7 ps at FF
+     - 0.87 fF more coupling on ``port_net8066`` from ``eco_chain11_in``
+
+The coupling figures are those of the SS extraction of the hand-off
+sessions. Every other table of the 598 of each ``func`` model and 590 of
+each ``shift`` model lies within the bound. The largest change among them
+is 1.34 ps, within 1% of its value. The netlist, SPEF, SDC views, trunk
+plan and GDS carry the ECO and are not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - release 1.3's views read back
+     - 35 of 35 items
+   * - release 1.3's scratch top
+     - 123 of 123 nets routed, no overflow, no violation
+   * - release 1.3's abstract against release 1.2's
+     - byte for byte equal
+   * - release 1.3's models against release 1.2's
+     - within the bound, or one of the three explained arcs above
+
+These figures come from ``make handoff`` after that change, on the ECO's
+layout whose final DEF hashes 7bf0d8f4... A later layout of the ECO can move the
+coupling, and the explained list must then be drawn again from its
+comparison.
+
+``make handoff-bad`` gives ``cmp`` release 1.3's abstract with
+``smp_data[40]`` moved by 0.072 um, and the comparison a fast model with
+the first ``cell_rise`` table of ``stat_overflow`` 5% slower. Both fail.
 
 Not read back
 -------------

@@ -377,18 +377,34 @@ HANDOFF_GRADE_FLOW := build/1ghz/flow
 HANDOFF_GRADE ?= build/1ghz/handoff
 PIN_COMPARE = python3 flow/pin_compare.py --lef $(TOP).lef
 
+# Release 1.3 is the grade's metal-only ECO (make GRADE=1ghz metal-gds), and
+# its views are written by a make of the grade as well. Its cells and their
+# places are release 1.2's, so its abstract must equal release 1.2's byte
+# for byte, and its timing models are held against release 1.2's with the
+# differences that the ECO explains listed in grade/eco/model_differences.json.
+HANDOFF_METAL ?= build/1ghz/handoff-1.3
+VIEW_COMPARE_METAL = python3 flow/view_compare.py --lef $(TOP).lef --liberty $(HANDOFF_LIBERTY) \
+	--explained grade/eco/model_differences.json
+
 handoff: gds patch-gds grade-gds
+	$(MAKE) GRADE=1ghz metal-gds
 	$(MAKE) handoff-views HANDOFF_FLOW=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_RELEASED)
 	$(MAKE) handoff-views HANDOFF_FLOW=$(PATCH_FLOW) HANDOFF_DIR=$(HANDOFF_DIR)
 	$(MAKE) GRADE=1ghz handoff-views HANDOFF_FLOW=$(HANDOFF_GRADE_FLOW) HANDOFF_DIR=$(HANDOFF_GRADE)
+	$(MAKE) GRADE=1ghz handoff-views HANDOFF_FLOW=$(METAL_FLOW) HANDOFF_DIR=$(HANDOFF_METAL)
 	$(VIEW_COMPARE) --released $(HANDOFF_RELEASED) --patched $(HANDOFF_DIR) --report $(HANDOFF_WORK)/compare.txt
 	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_GRADE) --report $(HANDOFF_GRADE)/work/pins.txt
+	cmp $(HANDOFF_GRADE)/$(TOP).lef $(HANDOFF_METAL)/$(TOP).lef
+	$(VIEW_COMPARE_METAL) --released $(HANDOFF_GRADE) --patched $(HANDOFF_METAL) \
+	    --report $(HANDOFF_METAL)/work/compare.txt
 
 # The views of one final database, HANDOFF_FLOW/final, in HANDOFF_DIR. The
 # flow must be one of the grade that make builds, since the constraints,
-# clock targets and floorplan follow GRADE and not the database.
+# clock targets and floorplan follow GRADE and not the database. The metal
+# ECO's flow belongs to the 1 GHz grade.
 handoff-views:
-	$(if $(filter $(FLOW_DIR) $(PATCH_FLOW),$(HANDOFF_FLOW)),,$(error $(HANDOFF_FLOW) is no flow of this grade))
+	$(if $(filter $(FLOW_DIR) $(PATCH_FLOW) $(if $(filter 1ghz,$(GRADE)),$(METAL_FLOW)),$(HANDOFF_FLOW)),,\
+	    $(error $(HANDOFF_FLOW) is no flow of this grade))
 	test -f $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).lef trunk.txt)
@@ -427,7 +443,9 @@ handoff-views:
 # release 1.0.1's views must fail on an abstract with one pin moved and on a
 # fast model with one delay table 5% slower. The grade's pin check must fail
 # on its abstract with one pin moved, with two neighbouring pins swapped,
-# and without an abstract (exit 2).
+# and without an abstract (exit 2). Release 1.3's abstract with one pin
+# moved must differ from release 1.2's, and its comparison with release
+# 1.2's views must fail on a fast model with one delay table 5% slower.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_COPIED := trunk.txt $(TOP)_ff.spef $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(TOP)_shift.sdc $(TOP).lef $(TOP).gds
 
@@ -492,6 +510,19 @@ handoff-bad: handoff
 	$(PIN_COMPARE) --released $(HANDOFF_DIR) --grade $(HANDOFF_BAD)/pins_missing \
 	    --report $(HANDOFF_BAD)/pins_missing/pins.txt; test $$? -eq 2
 	grep -q '^FAIL views: .*pins_missing/$(TOP).lef' $(HANDOFF_BAD)/pins_missing/pins.txt
+	mkdir -p $(HANDOFF_BAD)/metal_moved $(HANDOFF_BAD)/metal_compare
+	python3 tests/cases/move_lef_pin.py $(HANDOFF_METAL)/$(TOP).lef $(HANDOFF_BAD)/metal_moved/$(TOP).lef 'smp_data[40]'
+	cmp $(HANDOFF_GRADE)/$(TOP).lef $(HANDOFF_BAD)/metal_moved/$(TOP).lef > $(HANDOFF_BAD)/metal_moved/cmp.txt; \
+	    test $$? -eq 1
+	grep -q ' differ: ' $(HANDOFF_BAD)/metal_moved/cmp.txt
+	ln -sf $$(realpath $(HANDOFF_METAL)/$(TOP).lef) $(HANDOFF_BAD)/metal_compare/$(TOP).lef
+	for view in $(filter-out $(TOP)_func_ff.lib,$(HANDOFF_LIBERTY)); do \
+	    ln -sf $$(realpath $(HANDOFF_METAL)/$$view) $(HANDOFF_BAD)/metal_compare/$$view; done
+	python3 tests/cases/change_liberty_arc.py $(HANDOFF_METAL)/$(TOP)_func_ff.lib \
+	    $(HANDOFF_BAD)/metal_compare/$(TOP)_func_ff.lib stat_overflow
+	$(VIEW_COMPARE_METAL) --released $(HANDOFF_GRADE) --patched $(HANDOFF_BAD)/metal_compare \
+	    --report $(HANDOFF_BAD)/metal_compare/compare.txt; test $$? -eq 1
+	grep -q '^FAIL $(TOP)_func_ff.lib: stat_overflow clk_smp rising_edge ' $(HANDOFF_BAD)/metal_compare/compare.txt
 
 # FINAL TIMING
 # Each mode at each corner is timed in a session of its own, as sign-off

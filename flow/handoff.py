@@ -153,6 +153,30 @@ def pin_openings(pins, rectangles, clearances):
     return openings
 
 
+# A database read from a DEF lists the supply terminals first, and one built
+# stage by stage lists them last. The supply pins are moved after the signal
+# pins, so that the abstract of an ECO read from a DEF stays byte for byte
+# that of the release it patches.
+def supply_pins_last(lines):
+    header, signal, supply, rest = [], [], [], []
+    block = None
+    for line in lines:
+        words = line.split()
+        if block is None and words[:1] == ["PIN"] and len(words) == 2:
+            block = [line]
+        elif block is None:
+            (rest if signal or supply else header).append(line)
+        else:
+            block.append(line)
+            if words == ["END", block[0].split()[1]]:
+                uses = {" ".join(entry.split()) for entry in block}
+                (supply if uses & {"USE POWER ;", "USE GROUND ;"} else signal).extend(block)
+                block = None
+    if block is not None:
+        raise HandoffError(f"pin {block[0].split()[1]} is not closed")
+    return header + signal + supply + rest
+
+
 def clip_lef(raw, out, rectangles, clearances):
     pins = lef_pins(raw)
     openings = pin_openings(pins, rectangles, clearances)
@@ -187,7 +211,7 @@ def clip_lef(raw, out, rectangles, clearances):
             after += 1
     if before == 0:
         raise HandoffError(f"{raw} has no obstructions")
-    out.write_text("\n".join(written) + "\n")
+    out.write_text("\n".join(supply_pins_last(written)) + "\n")
     return before, after, sum(len(boxes) for boxes in openings.values())
 
 
