@@ -9,7 +9,8 @@ first routed layout, row H1 by the read-back of the hand-off views of
 release 1.0, and rows H2 and H3 by a route of those views at a scratch top.
 Rows E1 to E5 come from a review of the release 1.1 ECO plan, and row E6
 from sign-off on the first ECO layout. Rows G1 to G5 come from a review of
-the release 1.2 plan, the 1 GHz grade.
+the release 1.2 plan, the 1 GHz grade, and rows K1 to K5 from a review of
+the release 1.3 plan, a metal-only ECO of that grade.
 Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
@@ -461,6 +462,79 @@ none), and the test or run that covers it. A covering test stays
        28, 542 rules with each spare flop's clock followed to its region's
        gate and a tie behind every spare input, and a spare flop moved onto
        the free-running clock and an open spare input both caught
+
+   * - K1
+     - Release 1.3 plan. A full sign-off of one ECO configuration took
+       about two hours (run 23), and run 29 took 3 h 23 min for three
+       configurations on 15 cores. A fourth configuration brings the
+       release run to about 4 h 15 min, and a separate record run before
+       it to about 6 h 15 min of an 8-hour session.
+     - high
+     - The ECO configuration records in its first full sign-off on its
+       final layout, and after a later change with ``--only`` on the checks
+       that changed. ``make signoff`` starts each sign-off as soon as its
+       own layout is ready, with the jobs of all runs capped at the cores.
+       The release run starts at a session's start.
+     - The release run's times in its record.
+     - planned
+   * - K2
+     - Release 1.3 plan. The ECO changes ``rdata_q[8]``, ``rdata_q[4]``
+       and the W1C clear of ``FLAGS`` bit 4 in the register file. Release
+       1.1's ECO of the same kind still copied 28 register-file cells after
+       reusing every net proved equal, and the RING group has 14 gates of
+       eight kinds, none of the kinds that synthesis uses most.
+     - high
+     - Build only the difference: one new term into each changed released
+       D net, with the released ``FLAGS`` and ``ID`` decode nets reused and
+       proved equal by function. The plan counts the gates used per group
+       before routing and names the SEQ group for any overflow.
+     - Sign-off's equivalence and frozen checks on the ECO layout, and the
+       ``cells_added`` goal of 0.
+     - passes: run 31, equivalence 6 of 6 and frozen 17 of 17 with
+       ``cells_added`` 0, using 6 RING spares, 10 SEQ spares (4 of them
+       scan repeaters) and one LANE1 buffer
+   * - K3
+     - Release 1.3 plan. A clear of every lane runs after each ``clk_smp``
+       reset and ends about 270 cycles later. The four-state start-up reads
+       ``ID`` twice and ``CTRL`` before ``FLAGS``, at least 540 ns after
+       reset, so with a rule that any ended clear sets ``clear_done`` it
+       reads 0x10 against an expected 0.
+     - medium
+     - The interface states that the clear after each reset sets
+       ``clear_done``, and the patched start-up reads ``FLAGS`` after its
+       ``STATUS`` poll and expects bit 4 set. No flop marks the owed clear.
+     - The patched four-state start-up on the ECO netlist.
+     - partly passes: run 31's own checks, the patched start-up on the 1.3
+       RTL (``ID`` 0x5354_0303 and ``FLAGS`` 0x10 after the ``STATUS``
+       poll), and sign-off's gate-level runs of the patched bench on the
+       ECO netlist (24 of 24). The start-up itself was not run on the ECO
+       netlist, whose low- and super-low-Vt cells its file list does not
+       map to the kit's models
+   * - K4
+     - Release 1.3 plan. The incremental ECO round destroys and routes
+       again every net whose pins change. The ECO must change pins on
+       released nets (a scan link, scan enable and reset leaves, register
+       file nets), and any with a segment on M5 to M7 comes back on other
+       tracks, so the frozen check fails on a held layer.
+     - medium
+     - Each changed released net is listed with its layers from the DEF
+       before mapping. A joined net keeps its released wiring and gains one
+       branch on M2 to M4 from its kept pin nearest the new pins, routed in
+       a scratch session in which every other net is special. Taking a
+       layer out of ``frozen.layers``, with a written reason, is the only
+       loosening the plan allows.
+     - Sign-off's frozen check with V4 and M5 to M9 held.
+     - passes: runs 30 and 31, 17 of 17 with five joined nets that run up
+       to M5 or M7, and 51 nets with changed wiring against the bound of 51
+   * - K5
+     - Release 1.3 plan. CI runs its steps one after another, two mutant
+       draws of about 6 minutes each among them. A third draw on a longer
+       bench adds 6 to 8 minutes.
+     - medium
+     - The function steps run in the background beside the layout steps,
+       four threads each.
+     - CI's time on a clean clone.
+     - planned
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan

@@ -86,6 +86,31 @@ modes and ports. For the SoC:
   of the grade is stitched by location in its own layout. A top that
   closed timing with release 1.1's models must be timed again.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO of the 1 GHz grade. It adds the sticky
+flag ``FLAGS.clear_done`` (bit 4) and raises ``ID`` to 0x5354_0303
+(version 3). The 900 MHz grade stays release 1.1 with ``ID`` version 2, so
+the two grades now differ in function, and firmware tells them apart by
+``ID``. For the SoC:
+
+- Only metal masks change: M1 to M4 and the vias V1 to V3. M1 changes only
+  where a new V1 cut lands on a cell pin, and no new wire runs on M1. The
+  base layers, the cells and their places, fill included, and V4 and M5 to
+  M9 (the ``clk_smp`` trunk and the supply mesh among them) are exactly as
+  in release 1.2, which sign-off's frozen check holds.
+- The abstract is release 1.2's, byte for byte, and the pins, ports and
+  port timing budgets are unchanged.
+- The SoC takes a new set of the other views: GDS, netlist, SPEF, timing
+  models and SDC views (Solano-TME hand-off views).
+- Three spare flops join scan chains 3, 10 and 11, so those chains change
+  length and polarity (Solano-TME interface, section Scan), and the scan
+  patterns of the block must be generated again.
+- For firmware, ``FLAGS`` bit 4 is set when a clear of any lanes ends,
+  including the clear that follows each ``clk_smp`` reset, and is cleared by
+  writing 1 to it. ``stat_done`` and ``stat_overflow`` keep their meaning.
+
 Pins and the notch
 ------------------
 

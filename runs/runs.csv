@@ -28,3 +28,5 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 27-grade-record,54140,final 1 GHz layout with spares (two record runs and a slack check; record not kept),0.043,0.000,0.011,0,0,8983,52.1,4400,27-grade-record.rst
 28-grade-record-run,54140,final 1 GHz layout with spares (record run; sign-off PASS),0.043,0.000,0.011,0,0,8982,52.1,3710,28-grade-record-run.rst
 29-release-1.2,54140,final layouts of 1.0.1 / 1.1 ECO / 1 GHz grade (empty build; release; grade figures),0.043,0.000,0.011,0,0,8982,52.1,9895,29-release-1.2.rst
+30-metal-first-layout,54140,release 1.3 metal ECO layouts A to D (sign-off checks --only; D clean),0.043,0.000,0.011,0,0,8982,52.1,708,30-metal-first-layout.rst
+31-metal-record,54140,release 1.3 metal ECO final layout (record run; sign-off PASS),0.043,0.000,0.011,0,0,8982,52.1,3965,31-metal-record.rst

@@ -41,3 +41,17 @@ solano_tme_1ghz,setup_slack_ns,0.042538
 solano_tme_1ghz,synth_cells,54133
 solano_tme_1ghz,timed_endpoints,37606
 solano_tme_1ghz,wire_length_um,482818
+solano_tme_1ghz-eco,bench_sweep_cycles,2096
+solano_tme_1ghz-eco,cell_area_um2,8982.15
+solano_tme_1ghz-eco,core_area_um2,33381.8
+solano_tme_1ghz-eco,die_area_um2,34437.4
+solano_tme_1ghz-eco,excepted_endpoints,184
+solano_tme_1ghz-eco,exceptions,16
+solano_tme_1ghz-eco,hold_slack_ns,0.010533
+solano_tme_1ghz-eco,max_delays_ns,1
+solano_tme_1ghz-eco,period_ns,1
+solano_tme_1ghz-eco,power_mw,33.7086
+solano_tme_1ghz-eco,setup_slack_ns,0.042538
+solano_tme_1ghz-eco,synth_cells,54274
+solano_tme_1ghz-eco,timed_endpoints,37618
+solano_tme_1ghz-eco,wire_length_um,483817
