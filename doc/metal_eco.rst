@@ -297,3 +297,22 @@ GRADE=1ghz metal-checks``): scan shift through the restitched chains, clock
 figures, the floorplan check with the used spares listed, the patched
 four-state runs, the offset units' proof, the final timing beside
 sign-off's and the worst paths through the used spares.
+
+Verification of the function
+----------------------------
+
+The patched testbench (``grade/eco/tb.patch``) checks ``clear_done`` after
+each kind of clear and in each collision that the interface lists, each
+domain's reset alone during a clear, a ``FLAGS`` read as early after each
+reset as an access is served, and ``ID`` 0x5354_0303. One run sets
+``clk_ring`` to 10.007 ns: 10,007 ps and the 1,000 ps ``clk_smp`` period
+have no common factor at the testbench's 1 ps resolution, so each ring edge
+falls 7 ps later in the ``clk_smp`` cycle than the one before and 1,000 ring
+cycles visit every phase. The run fails unless the ring edges met all 1,000
+phases. The four-state start-up reads ``FLAGS`` after its ``STATUS`` poll
+and expects 0x10, since the clear after reset sets ``clear_done``.
+
+``make GRADE=1ghz metal-sim-bad`` runs the three new entries on copies of
+the RTL with one fault each in the changed logic, and each fault must fail
+at least one of them, because sign-off's mutant draw, which comes from each
+expression's text, drew no mutant there.
