@@ -58,7 +58,7 @@ METAL_START_NETLIST := build/1ghz/flow/final/solano_tme.v
 # The ECO starts from release 1.2's final layout exactly as run 28 built it
 metal-edits: $(METAL_SYNTH_NETLIST) gds
 	sha256sum --check grade/eco/start.sha256
-	python3 flow/stage.py 16_metal_edits --dir $(METAL_STAGE) \
+	python3 flow/stage.py 16_metal_edits --dir $(METAL_FLOW)/16_metal_edits \
 	    --inputs grade/eco/plan.json $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SYNTH_NETLIST) flow/metal_eco.py \
 	        $(FLOW_DIR)/5_gpl/scan_chains.txt \
 	    --outputs $(METAL_STAGE)/edits.tcl $(METAL_STAGE)/metal.json $(METAL_STAGE)/scan_chains.txt \
@@ -70,7 +70,7 @@ metal-edits: $(METAL_SYNTH_NETLIST) gds
 
 metal-route: metal-edits
 	METAL_STAGE_DIR=$(METAL_STAGE) METAL_START_DEF=$(METAL_START_DEF) METAL_EDITS=$(METAL_STAGE)/edits.tcl \
-	    THREADS=$(THREADS) python3 flow/stage.py 16_metal_route --dir $(METAL_STAGE) \
+	    THREADS=$(THREADS) python3 flow/stage.py 16_metal_route --dir $(METAL_FLOW)/16_metal_route \
 	    --inputs $(METAL_STAGE)/edits.tcl $(METAL_START_DEF) flow/metal_route.tcl flow/config.tcl flow/grade_1ghz.tcl \
 	    --outputs $(METAL_STAGE)/connected.def $(METAL_STAGE)/routed.def $(METAL_STAGE)/routed_nets.txt \
 	    -- $(LAYOUT) flow/metal_route.tcl
