@@ -27,10 +27,12 @@ THREADS=${THREADS:-4}
 ci_started=$SECONDS
 
 # FUNCTION LANES
-# The sign-off function runs and the release 1.3 bench need no layout, so
-# they run in two lanes in the background beside the layout lane, each step
-# at THREADS: releases 1.0.1 and 1.1 in one, release 1.3 in the other, whose
-# mutant draw on the longer bench takes as long as the first two together.
+# The sign-off function runs need no layout, so they run in two lanes in
+# the background beside the layout lane, each step at THREADS: releases
+# 1.0.1 and 1.1 in one, release 1.3 in the other, whose mutant draw on the
+# longer bench takes as long as the first two together.
+# Sign-off's bench check runs the patched 1.3 bench, so the lane does not
+# build it a second time with make metal-sim.
 # Each lane's output is printed when it ends.
 function_lane() {
     results=build/ci/function.results
@@ -55,7 +57,6 @@ metal_lane() {
     step metal-sources make GRADE=1ghz metal-sources
     step signoff-metal-function signoff run signoff/solano_tme_1ghz_eco.toml --only lock,design,bench,mutants \
         --out build/signoff/ci-metal-function -j "$THREADS"
-    step metal-sim make GRADE=1ghz metal-sim THREADS="$THREADS"
 
     echo "end" >>"$results"
     echo "--- metal lane: $((SECONDS - started)) s"

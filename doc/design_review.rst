@@ -532,9 +532,15 @@ none), and the test or run that covers it. A covering test stays
        bench adds 6 to 8 minutes.
      - medium
      - The function steps run in the background beside the layout steps,
-       four threads each.
+       four threads each, in two lanes: releases 1.0.1 and 1.1 in one,
+       release 1.3 in the other.
      - CI's time on a clean clone.
-     - planned
+     - partly passes: a clean clone of commit b837518 passed 22 of 22 steps
+       in 2,002 s (33 min) on a machine loaded by other runs (layout lane
+       964 s, 1.0.1 and 1.1 lane 1,337 s, 1.3 lane 2,002 s, of which 1,563 s
+       for its sign-off function run and 438 s for a second build of the
+       patched bench, which CI no longer makes). The 20-minute aim is not
+       yet shown
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan
