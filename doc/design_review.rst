@@ -539,8 +539,10 @@ none), and the test or run that covers it. A covering test stays
        in 2,002 s (33 min) on a machine loaded by other runs (layout lane
        964 s, 1.0.1 and 1.1 lane 1,337 s, 1.3 lane 2,002 s, of which 1,563 s
        for its sign-off function run and 438 s for a second build of the
-       patched bench, which CI no longer makes). The 20-minute aim is not
-       yet shown
+       patched bench, which CI no longer makes); a clean clone of commit
+       1f0b84d then passed 21 of 21 steps in 1,408 s (23.5 min) on an idle
+       machine, with the 1.3 lane's sign-off function run (1,406 s) the
+       longest step, 3.5 minutes over the 20-minute aim
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan
