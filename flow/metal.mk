@@ -58,6 +58,7 @@ METAL_START_NETLIST := build/1ghz/flow/final/solano_tme.v
 # The ECO starts from release 1.2's final layout exactly as run 28 built it
 metal-edits: $(METAL_SYNTH_NETLIST) gds
 	sha256sum --check grade/eco/start.sha256
+	mkdir -p $(METAL_STAGE)
 	python3 flow/stage.py 16_metal_edits --dir $(METAL_FLOW)/16_metal_edits \
 	    --inputs grade/eco/plan.json $(METAL_START_NETLIST) $(METAL_START_DEF) $(METAL_SYNTH_NETLIST) flow/metal_eco.py \
 	        $(FLOW_DIR)/5_gpl/scan_chains.txt \
