@@ -438,11 +438,11 @@ synchroniser, and a pulse must last at least one period of its clock.
 - ``rst_smp_n`` stops capture and sweeps, empties both buffers, returns
   all registers to their reset values and lowers both status flags. The ring
   still passes frames, and the block answers ``NOT_READY`` until about
-  150 ns after the reset ends. The tallies are cleared after the reset.
+  150 ns after ``rst_smp_n`` rises. The tallies are cleared after the reset.
 - ``rst_ring_n`` drives ``ring_out_frame`` and ``ring_out_data`` low, so
   this node passes no frame while it is in reset, and a frame in passage is
-  cut. Frames arriving in the first 12 ``clk_ring`` cycles after the reset
-  ends can also be lost. The SoC should reset the whole ring together, or
+  cut. Frames arriving in the first 12 ``clk_ring`` cycles after
+  ``rst_ring_n`` rises can also be lost. The SoC should reset the whole ring together, or
   send no frame during that time. A ring reset leaves capture and sweeps
   running.
 

@@ -159,10 +159,13 @@ buffer is full, and a sweep replays it through all lanes.
      - outcome
    * - sector starts while no buffer is empty
      - the whole sector is ignored, even if a buffer frees before the gate
-       falls. ``FLAGS.sector_lost`` and ``stat_overflow`` are set
+       falls. ``FLAGS.sector_lost`` and ``stat_overflow`` are set at the
+       edge after the port register takes the rising gate
    * - ``smp_gate`` falls before the 512th word
-     - the buffer is discarded and empty again, no sweep uses it, and
-       ``FLAGS.short_sector`` is set. ``stat_overflow`` is not raised
+     - the buffer is discarded, no sweep uses it, and ``stat_overflow`` is
+       not raised. The buffer is empty again, and ``FLAGS.short_sector`` is
+       set, at the edge after the port register takes the low gate, so a
+       sector whose gate rises one cycle later can take it
    * - words after the 512th, gate still high
      - ignored
    * - ``smp_valid`` low while the gate is high
@@ -185,9 +188,14 @@ buffer is full, and a sweep replays it through all lanes.
 
 Sweeps run one at a time. A sweep starts when a buffer is full, no sweep
 runs, no tally clear runs or waits, and ``CTRL.hold`` is 0. Of two full
-buffers the one filled first goes first. A sweep takes at most 2,112
-``clk_smp`` cycles from its start to ``done``, so with sweeps back to back
-the block takes one sector every 2,112 cycles without loss.
+buffers the one filled first goes first. A sweep starts two ``clk_smp``
+edges after the port register takes the 512th word of its buffer. A buffer
+that waited starts at the edge after the one that ends the wait: the edge at
+which ``stat_done`` rises, the one at which a clear writes its 256th
+counter, or the one at which the write of ``CTRL.hold`` = 0 is performed. A
+sweep takes at most 2,112 ``clk_smp`` cycles from its start to ``done``, so
+with sweeps back to back the block takes one sector every 2,112 cycles
+without loss.
 
 Status outputs
 --------------
@@ -207,10 +215,10 @@ The ring is a daisy chain of 8-bit bytes with a frame flag, one byte per
 The first byte with the flag high after a byte with it low is byte 0, so
 frames are separated by at least one byte with the flag low. Bytes past the
 eighth, and frames for other nodes, pass from ring in to ring out unchanged,
-two ``clk_ring`` cycles later. A frame for this node (byte 0 equal to
-``NODE_ID`` = 0x3C) passes with the same delay, with its status in byte 1
-and, for a poll, the result in bytes 4 to 7. The block inserts no byte
-between other frames.
+two ``clk_ring`` cycles later. Bytes with the flag low pass the same way. A
+frame for this node (byte 0 equal to ``NODE_ID`` = 0x3C) passes with the
+same delay, with its status in byte 1 and, for a poll, the result in bytes 4
+to 7. The block inserts no byte between other frames.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +453,8 @@ cycles after the port rises.
    * - ``rst_smp_n`` low
      - capture and any sweep stop, both buffers empty, every register
        returns to its reset value, and ``stat_done`` and ``stat_overflow``
-       fall. Ring frames still pass
+       fall at the third ``clk_smp`` edge after the port falls. Ring frames
+       still pass
    * - ring frame while the ``clk_smp`` side is in reset
      - ``NOT_READY``. A frame whose byte 1 passes within 40 ns after
        ``rst_smp_n`` falls may still be answered as before
@@ -453,9 +462,9 @@ cycles after the port rises.
      - ends ``FAILED``, or ``DONE`` if it finished before ready fell. After
        the reset every register holds its reset value either way
    * - ring frame just after ``rst_smp_n`` rises
-     - ``NOT_READY`` if its byte 1 passes within 71 ns (64 ``clk_smp``
-       cycles) after the port rises. Normal service if it passes 150 ns or
-       more after
+     - ``NOT_READY`` if its byte 1 passes within 64 ``clk_smp`` cycles
+       (71 ns at 900 MHz, 64 ns at 1 GHz) after the port rises. Normal
+       service if it passes 150 ns or more after
    * - tally read after a ``clk_smp`` reset
      - waits for the clear that follows the reset, then returns 0
    * - ``FLAGS`` read after a ``clk_smp`` reset (release 1.3)
@@ -475,7 +484,8 @@ cycles after the port rises.
      - ``ring_out_frame`` stays low until ``ring_in_frame`` has been seen
        low, so the tail of a cut frame is not forwarded. A frame whose
        byte 0 arrives 12 or more ``clk_ring`` cycles after the port rises is
-       handled normally
+       handled normally. An earlier frame is either handled normally or
+       neither forwarded nor answered
    * - ``FLAGS`` read after a ``clk_ring`` reset (release 1.3)
      - a ring reset leaves the flags as they are, and a clear that ends
        during it sets ``clear_done``. A read whose byte 0 arrives 12
@@ -515,8 +525,9 @@ Colliding requests
        its lanes
    * - ``STATUS`` while lane clears wait or run
      - bit 6 is 1 while a clear waits and bit 5 while one runs, until its
-       256th counter is written. With no sweep and no clear running, a
-       clear starts two ``clk_smp`` cycles after its write, so bit 6 is seen
+       256th counter is written. A write is performed at one ``clk_smp``
+       edge, W. A W1C of ``FLAGS`` takes effect at W + 1, and with no sweep
+       and no clear running a clear starts at W + 2, so bit 6 is seen
        only behind a sweep or a running clear, and a clear that waits behind
        a running one shows both bits. ``STATUS`` does not tell which lanes a
        clear holds

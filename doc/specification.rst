@@ -383,8 +383,9 @@ seen.
 A ring read that waits for a tally takes the memory ahead of the next queued
 item, so it waits for at most the update in progress.
 
-Which items find the queue full depends on how fast the tally drains it,
-which this specification does not fix. Every item that enters the queue is
+The tally takes one queued item every two ``clk_smp`` cycles while no
+clear or ring read holds its memory: two counter reads, then their two
+writes. Every item that enters the queue is
 counted, so with ``FLAGS.event_lost`` clear every counter matches the
 reference model, and with it set no counter exceeds the model's.
 
@@ -411,87 +412,10 @@ registers and cones that change.
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Unlisted bits read 0 and ignore
-writes. Reads of unmapped addresses return 0, and writes to them are
-ignored, both with status ``DONE``.
-Writes to ``ID``, ``STATUS``, ``SWEEPS`` and the tallies are ignored, and a
-read of ``COMMAND`` returns 0, all with status ``DONE``. Writing 0 to
-``COMMAND.clear`` does nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0x5354_0100 + LANES
-     - 31:16 0x5354, 15:8 version 1, 7:0 ``LANES``
-   * - 0x0001
-     - ``CTRL``
-     - RW
-     - 0
-     - 0 ``capture_en``, 1 ``hold``
-   * - 0x0002
-     - ``FLAGS``
-     - W1C
-     - 0
-     - 0 ``done``, 1 ``sector_lost``, 2 ``event_lost``, 3 ``short_sector``
-   * - 0x0003
-     - ``STATUS``
-     - RO
-     - 0
-     - 1:0 buffer A, 3:2 buffer B (0 empty, 1 filling, 2 full, 3 sweeping),
-       4 sweep running, 5 clear running, 6 clear waiting
-   * - 0x0004
-     - ``COMMAND``
-     - WO
-     - 
-     - 0 ``clear`` (write 1 to request a tally clear)
-   * - 0x0005
-     - ``SWEEPS``
-     - RO
-     - 0
-     - 15:0 sweeps completed, wrapping
-   * - 0x0008
-     - ``TARGET_A``
-     - RW
-     - 0x000A_1E28
-     - 7:0 ``h0``, 15:8 ``h1``, 23:16 ``h2`` of track A (40, 30, 10)
-   * - 0x0009
-     - ``TARGET_B``
-     - RW
-     - 0x000A_1E28
-     - the same for track B
-   * - 0x000A
-     - ``CROSS_TAP``
-     - RW
-     - 0x0000_0008
-     - 7:0 ``c``
-   * - 0x000B
-     - ``PRBS_SEED_A``
-     - RW
-     - 0x0000_0001
-     - 14:0 seed of track A
-   * - 0x000C
-     - ``PRBS_SEED_B``
-     - RW
-     - 0x0000_5555
-     - 14:0 seed of track B
-   * - 0x0010 + i
-     - ``LANE_OFFSET[i]``
-     - RW
-     - 0
-     - 7:0 ``bias``, 15:8 ``weight`` of lane ``i``
-   * - 0x1000 + 0x100 i + k
-     - ``TALLY[i][k]``
-     - RO
-     - cleared
-     - counter ``k`` (0 to 255) of lane ``i``
+The Solano-TME interface, section Registers, gives the register map of each
+release: addresses, access, reset values and fields, with the rules for
+unlisted bits, unmapped addresses and read-only registers. The map is given
+there only. Writing 0 to a ``COMMAND`` bit does nothing.
 
 ``stat_done`` is ``FLAGS.done`` and ``stat_overflow`` is ``sector_lost`` OR
 ``event_lost``. Both are level-held until the host writes 1 to the bit. A
@@ -500,7 +424,6 @@ and offsets are read while a sweep runs, so a change takes effect at once.
 The host changes them only with ``CTRL.hold`` set and no sweep running.
 Which symbols of a running sweep still see the old value is free, so the
 tallies of a sweep during which one of them changes are not defined.
-Addresses 0x0010 + i and 0x1000 + 0x100 i of lanes that are not built read 0.
 
 Ring interface
 --------------
@@ -672,6 +595,14 @@ insertion delay inside the block is not part of it.
      - ``clk_ring``
      - output 5.0 ns max, 0 min
      - 4.7 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk_smp``
+     - input and output 220 ps max, 0 min
+     - 856 ps for the wire and a chain's first or last flop
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_ring``
+     - input and output 2.0 ns max, 0 min
+     - 7.7 ns
 
 The room left is the period less the budget and the setup uncertainty
 (35 ps on ``clk_smp``, 300 ps on ``clk_ring``). A sample path is a buffer and
@@ -682,7 +613,9 @@ clocked up to 25 ps after the mean (see Clock tree), so with a minimum input
 delay of 0 the input path needs about 35 ps plus the register's hold time
 (25 ps of offset and 10 ps of hold uncertainty). The input buffer and the
 wire from the notch edge give most of it, and hold repair adds the rest.
-The scan ports carry no budget in mode ``func``, where ``scan_en`` is 0.
+The scan ports keep these budgets in mode ``func`` too, where ``scan_en``
+is 0 and no scan data moves: the functional constraints time each chain's
+ends against the clock of its flops with the budgets above.
 
 Hold margin for the SoC
 -----------------------
