@@ -42,6 +42,7 @@ include flow/patch.mk
 include flow/metal.mk
 -include tb/bench.mk
 include tb/metal.mk
+include tb/order.mk
 -include model/model.mk
 -include formal/formal.mk
 

@@ -29,8 +29,8 @@ ci_started=$SECONDS
 # FUNCTION LANES
 # The sign-off function runs need no layout, so they run in two lanes in
 # the background beside the layout lane, each step at THREADS: releases
-# 1.0.1 and 1.1 in one, release 1.3 in the other, whose mutant draw on the
-# longer bench takes as long as the first two together.
+# 1.0.1 and 1.1 and the sweep order runs in one, release 1.3 in the other,
+# whose mutant draw on the longer bench takes about as long.
 # Sign-off's bench check runs the patched 1.3 bench, so the lane does not
 # build it a second time with make metal-sim.
 # Each lane's output is printed when it ends.
@@ -45,6 +45,13 @@ function_lane() {
     step patch-sources make patch-sources
     step signoff-patch-function signoff run signoff/solano_tme_eco.toml --only lock,design,bench,mutants \
         --out build/signoff/ci-patch-function -j "$THREADS"
+
+    # Sweep order fix on the sources of releases 1.1 and 1.3: the new run
+    # fails on them as they are, and every run passes with the fix
+    step order-sim-bad make order-sim-bad THREADS="$THREADS"
+    step grade-order-sim-bad make GRADE=1ghz order-sim-bad THREADS="$THREADS"
+    step order-sim make order-sim THREADS="$THREADS"
+    step grade-order-sim make GRADE=1ghz order-sim THREADS="$THREADS"
 
     echo "end" >>"$results"
     echo "--- function lane: $((SECONDS - started)) s"
