@@ -89,3 +89,11 @@ output_ns = [0.0, 2.0]
 # POWER
 [power]
 mode = "func"
+
+# HOLD MARGIN FOR THE SOC
+# The specification (section Hold margin for the SoC) keeps 10 ps of hold
+# slack at FF in both modes for the SoC's flat timing, so sign-off fails
+# below it.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -140,3 +140,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 51
+
+# HOLD MARGIN FOR THE SOC
+# The specification (section Hold margin for the SoC) keeps 10 ps of hold
+# slack at FF in both modes for the SoC's flat timing, so sign-off fails
+# below it.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
