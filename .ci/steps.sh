@@ -48,6 +48,7 @@ function_lane() {
 
     # Sweep order fix on the sources of releases 1.1 and 1.3: the new run
     # fails on them as they are, and every run passes with the fix
+    step timing-compare-bad make timing-compare-bad
     step order-sim-bad make order-sim-bad THREADS="$THREADS"
     step grade-order-sim-bad make GRADE=1ghz order-sim-bad THREADS="$THREADS"
     step order-sim make order-sim THREADS="$THREADS"

@@ -551,4 +551,48 @@ final-timing:
 	if [ $$status -ne 0 ]; then tail -5 $(FINAL_TIMING_DIR)/*.log; exit 1; fi
 	! grep -l -E '^(\[?ERROR|Error:)' $(FINAL_TIMING_DIR)/*.log
 	python3 flow/timing_compare.py --flow $(FINAL_TIMING_DIR) --signoff $(FINAL_TIMING_SIGNOFF)/report.json \
-	    --out $(FINAL_TIMING_DIR)/compare.txt
+	    --explained $(TIMING_EXPLAINED) --out $(FINAL_TIMING_DIR)/compare.txt
+
+# The comparison fails on a figure that differs from sign-off's by more than
+# 3 ps, unless it is a setup figure that the grade's file of explained
+# differences bounds. tests/cases/timing_compare holds one sound layout's
+# figures, which must pass, and timing-compare-bad plants a fault in each
+# copy, which must fail: the known setup difference unexplained or bounded
+# too tightly, hold differences of 3.5 ps in the flow's and in the router's
+# own timing, a hold difference offered as explained, and a line that cannot
+# be read.
+TIMING_EXPLAINED := flow/timing_explained$(if $(GRADE),_$(GRADE)).json
+COMPARE_CASES := tests/cases/timing_compare
+COMPARE_BAD := $(BUILD)/timing-compare-bad
+
+.PHONY: timing-compare-bad
+
+timing-compare-bad:
+	rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)
+	python3 flow/timing_compare.py --flow $(COMPARE_CASES)/flow --signoff $(COMPARE_CASES)/report.json \
+	    --explained $(COMPARE_CASES)/explained.json --out $(COMPARE_BAD)/sound.txt > /dev/null
+	@echo "sound figures: passed"
+	@caught=1; \
+	for fault in unexplained tight hold own_hold hold_explained unreadable; do \
+	    dir=$(COMPARE_BAD)/$$fault; cp -r $(COMPARE_CASES)/flow $$dir; \
+	    explained=$(COMPARE_CASES)/explained.json; want=OVER; \
+	    case $$fault in \
+	    unexplained) explained=$(COMPARE_BAD)/none.json; echo '[]' > $$explained ;; \
+	    tight) explained=$(COMPARE_CASES)/explained_tight.json ;; \
+	    hold) sed -i 's/^func FF hold 11.0 /func FF hold 14.0 /' $$dir/func_FF.txt ;; \
+	    own_hold) sed -i 's/^shift FF_own hold 10.6 /shift FF_own hold 14.0 /' $$dir/shift_FF_own.txt ;; \
+	    hold_explained) explained=$(COMPARE_CASES)/explained_hold.json; want='only setup differences' ;; \
+	    unreadable) sed -i 's/^func SS setup 43.0 /func SS setup 43.0ps /' $$dir/func_SS.txt; want='cannot read' ;; \
+	    esac; \
+	    if cmp -s $$dir/func_FF.txt $(COMPARE_CASES)/flow/func_FF.txt && [ $$fault = hold ]; then \
+	        echo "fault $$fault was not planted"; caught=0; continue; fi; \
+	    if python3 flow/timing_compare.py --flow $$dir --signoff $(COMPARE_CASES)/report.json \
+	        --explained $$explained --out $$dir.txt > $$dir.log 2>&1; then \
+	        echo "not caught: $$fault"; caught=0; \
+	    elif grep -q "$$want" $$dir.log; then \
+	        echo "caught: $$fault ($$want)"; \
+	    else \
+	        echo "failed without '$$want': $$fault"; tail -3 $$dir.log; caught=0; \
+	    fi; \
+	done; \
+	test $$caught = 1

@@ -19,7 +19,10 @@ def flow_figures(folder):
                 fields = line.split()
                 if len(fields) != 5 or fields[:2] != [mode, corner] or fields[2] not in ("setup", "hold"):
                     sys.exit(f"compare: cannot read '{line}' in {path}")
-                figures[(mode, corner, fields[2])] = (float(fields[3]), fields[4])
+                try:
+                    figures[(mode, corner, fields[2])] = (float(fields[3]), fields[4])
+                except ValueError:
+                    sys.exit(f"compare: cannot read '{line}' in {path}")
             for check in ("setup", "hold"):
                 if (mode, corner, check) not in figures:
                     sys.exit(f"compare: no {check} line in {path}")
@@ -42,44 +45,103 @@ def signoff_figures(report):
     return figures
 
 
+def read_explained(path):
+    """Differences over the limit that a layout is known to have: each entry
+    names a mode, a corner (FF_own for the router's own extraction), the check
+    setup, the flow's endpoint, a bound in ps and the reason. The 3 ps share of
+    the SoC's hold margin rests on the hold figures agreeing, so no hold
+    difference can be explained away."""
+    if path is None:
+        return []
+    entries = json.loads(Path(path).read_text())
+    if not isinstance(entries, list):
+        sys.exit(f"compare: {path} must hold a list of explained differences")
+    for entry in entries:
+        keys = {"mode", "corner", "check", "endpoint", "bound_ps", "reason"}
+        if set(entry) != keys:
+            sys.exit(f"compare: an entry of {path} must have exactly the keys {sorted(keys)}: {entry}")
+        if entry["check"] != "setup":
+            sys.exit(f"compare: {path} explains a {entry['check']} difference; only setup differences "
+                     "may be explained, since the hold margin's share rests on hold agreeing")
+        if entry["mode"] not in MODES or entry["corner"] not in CORNERS + ("FF_own",):
+            sys.exit(f"compare: {path} names an unknown mode or corner: {entry}")
+        if not entry["reason"].strip():
+            sys.exit(f"compare: {path} gives no reason for {entry}")
+    return entries
+
+
+def judge(key, endpoint, difference, limit, explained, used):
+    """'' within the limit, 'explained' within an entry's bound, else 'OVER'"""
+    if abs(difference) <= limit:
+        return ""
+    for index, entry in enumerate(explained):
+        if (entry["mode"], entry["corner"], entry["check"]) == key and entry["endpoint"] == endpoint:
+            if abs(difference) <= entry["bound_ps"]:
+                used.add(index)
+                return "explained"
+            return "OVER"
+    return "OVER"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", required=True, help="folder of the flow's final timing")
     parser.add_argument("--signoff", required=True, help="sign-off report.json")
-    parser.add_argument("--limit", type=float, default=3.0, help="difference to explain, ps")
+    parser.add_argument("--limit", type=float, default=3.0, help="largest difference that needs no explaining, ps")
+    parser.add_argument("--explained", help="JSON list of explained setup differences")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     flow = flow_figures(args.flow)
     signoff = signoff_figures(args.signoff)
-    lines = [f"{'mode':6} {'corner':6} {'check':6} {'flow ps':>9} {'sign-off ps':>12} {'diff ps':>8}  flow endpoint"]
+    explained = read_explained(args.explained)
+    used = set()
     over = 0
+    lines = [f"{'mode':6} {'corner':6} {'check':6} {'flow ps':>9} {'sign-off ps':>12} {'diff ps':>8}  flow endpoint"]
     for key in sorted(flow, key=lambda k: (MODES.index(k[0]), CORNERS.index(k[1]), k[2])):
         slack, endpoint = flow[key]
         difference = slack - signoff[key]
-        mark = " *" if abs(difference) > args.limit else ""
-        over += bool(mark)
+        verdict = judge(key, endpoint, difference, args.limit, explained, used)
+        over += verdict == "OVER"
         lines.append(f"{key[0]:6} {key[1]:6} {key[2]:6} {slack:9.1f} {signoff[key]:12.1f} {difference:8.1f}  "
-                     f"{endpoint}{mark}")
-    lines.append(f"compare: {over} of {len(flow)} figures differ by more than {args.limit:g} ps (marked *)")
+                     f"{endpoint}{'  ' + verdict if verdict else ''}")
 
     # The same layout at FF from the router's own extraction
     lines.append("")
-    lines.append(f"{'mode':6} {'check':6} {'own extraction ps':>18} {'sign-off ps':>12} {'diff ps':>8}")
+    lines.append(f"{'mode':6} {'check':6} {'own extraction ps':>18} {'sign-off ps':>12} {'diff ps':>8}  flow endpoint")
     for mode in MODES:
         path = Path(args.flow) / f"{mode}_FF_own.txt"
         if not path.is_file():
             sys.exit(f"compare: {path} is missing")
+        seen = set()
         for line in path.read_text().splitlines():
             fields = line.split()
             if len(fields) != 5 or fields[:2] != [mode, "FF_own"] or fields[2] not in ("setup", "hold"):
                 sys.exit(f"compare: cannot read '{line}' in {path}")
-            key = (mode, "FF", fields[2])
-            slack = float(fields[3])
-            lines.append(f"{mode:6} {fields[2]:6} {slack:18.1f} {signoff[key]:12.1f} {slack - signoff[key]:8.1f}")
+            seen.add(fields[2])
+            try:
+                slack = float(fields[3])
+            except ValueError:
+                sys.exit(f"compare: cannot read '{line}' in {path}")
+            difference = slack - signoff[(mode, "FF", fields[2])]
+            verdict = judge((mode, "FF_own", fields[2]), fields[4], difference, args.limit, explained, used)
+            over += verdict == "OVER"
+            lines.append(f"{mode:6} {fields[2]:6} {slack:18.1f} {signoff[(mode, 'FF', fields[2])]:12.1f} "
+                         f"{difference:8.1f}  {fields[4]}{'  ' + verdict if verdict else ''}")
+        for check in ("setup", "hold"):
+            if check not in seen:
+                sys.exit(f"compare: no {check} line in {path}")
+    unused = [explained[i] for i in range(len(explained)) if i not in used]
+    lines.append("")
+    lines.append(f"compare: {over} figures differ by more than {args.limit:g} ps without an explanation "
+                 f"that bounds them (OVER), {len(used)} of {len(explained)} explanations used")
+    for entry in unused:
+        lines.append(f"compare: explanation not needed on this layout: {entry['mode']} {entry['corner']} "
+                     f"{entry['check']} {entry['endpoint']}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    return 1 if over else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
