@@ -428,6 +428,15 @@ during the read-out fill the free buffers and are swept after the hold is
 released, so they count in the next measurement. Once both buffers are
 full, further sectors go unmeasured and set ``sector_lost``.
 
+Releases 1.0.1, 1.1, 1.2 and 1.3 have a fault in the order of sweeps, which
+this procedure meets: when the buffer swept under hold fills again during
+the read-out while the other waited full, the younger sweeps first after
+hold is released, against the rule that the one filled first goes first.
+Repeated measurements can then leave the waiting sector unswept, and no
+flag reports it. Until a release carries the fix, write 2 to ``CTRL`` in
+step 6 (hold with capture disabled), so that no sector fills during the
+read-out, and write 1 in the last step as before.
+
 Resets
 ------
 
