@@ -476,7 +476,12 @@ none), and the test or run that covers it. A covering test stays
        own layout is ready, with the jobs of all runs capped at the cores.
        The release run starts at a session's start.
      - The release run's times in its record.
-     - planned
+     - fails: in run 32 release 1.3's chain took 3 h 27 min to its
+       verdict and own checks and release 1.0.1's about as long, but with
+       four sign-off runs of three jobs each on 15 cores the gate-level
+       checks took 8,830 to 8,903 s, and the re-runs of the 1.1 ECO and
+       the grade had not finished after more than five hours. ``make
+       signoff`` does not yet fit a session with all four configurations
    * - K2
      - Release 1.3 plan. The ECO changes ``rdata_q[8]``, ``rdata_q[4]``
        and the W1C clear of ``FLAGS`` bit 4 in the register file. Release
