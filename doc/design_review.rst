@@ -547,7 +547,11 @@ none), and the test or run that covers it. A covering test stays
        patched bench, which CI no longer makes); a clean clone of commit
        1f0b84d then passed 21 of 21 steps in 1,408 s (23.5 min) on an idle
        machine, with the 1.3 lane's sign-off function run (1,406 s) the
-       longest step, 3.5 minutes over the 20-minute aim
+       longest step, 3.5 minutes over the 20-minute aim. With the sweep
+       order and comparison steps added, a clean clone of commit 5d45ff7
+       passed 26 of 26 steps in 2,262 s on a machine loaded by two
+       sign-off runs (layout lane 1,208 s, 1.3 lane 1,907 s), not measured
+       idle
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan
