@@ -701,8 +701,8 @@ def main():
     parser.add_argument("--config", nargs="+", default=["flow/config.tcl"],
                         help="the flow's settings, a grade's own file after the common one")
     parser.add_argument("--inject", nargs="+", help="faults to apply before checking; the run must then fail on each rule named")
-    parser.add_argument("--used-spares", metavar="PLAN.json",
-                        help="a metal ECO plan, whose cells are the spare cells that the ECO connects")
+    parser.add_argument("--used-spares", metavar="PLAN.json", nargs="+",
+                        help="metal ECO plans, whose cells are the spare cells that the ECOs connect")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -719,11 +719,13 @@ def main():
 
     used = None
     if args.used_spares:
-        used = set(json.loads(Path(args.used_spares).read_text())["cells"])
+        used = set()
+        for name in args.used_spares:
+            used |= set(json.loads(Path(name).read_text())["cells"])
         strangers = sorted(used - spare_names(layout, config_text))
         if strangers:
-            parser.error(f"{len(strangers)} cells of {args.used_spares} are not spare cells of the layout, such as {strangers[0]}")
-        print(f"floorplan check: {len(used)} spare cells are used by {args.used_spares}")
+            parser.error(f"{len(strangers)} cells of {' '.join(args.used_spares)} are not spare cells of the layout, such as {strangers[0]}")
+        print(f"floorplan check: {len(used)} spare cells are used by {' '.join(args.used_spares)}")
 
     expected_rules = set()
     if args.inject:

@@ -16,6 +16,9 @@ SCAN_BUFFER = "BUFx2_ASAP7_75t_R"
 SCAN_BUFFER_UM = 20.0
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7")
 DBU = 1000
+# Names of the cells and nets that a patch adds begin with this; a patch on a
+# patched layout takes a prefix of its own (--prefix)
+PREFIX = "eco_"
 
 
 class PatchError(Exception):
@@ -256,19 +259,32 @@ def random_value(key):
     return random.Random(repr(key)).getrandbits(SIGNATURE_BITS)
 
 
+def exhaustive(inputs):
+    """One pattern per input over every combination of the inputs: bit i of
+    input k's pattern is bit k of i. Built from whole bytes, since shifting a
+    block into a pattern of 2**24 bits takes minutes."""
+    width = 1 << len(inputs)
+    patterns = {}
+    for index, key in enumerate(inputs):
+        if width < 8:
+            half = 1 << index
+            pattern = 0
+            for start in range(half, width, 2 * half):
+                pattern |= ((1 << half) - 1) << start
+        elif index < 3:
+            pattern = int.from_bytes(bytes([(0xAA, 0xCC, 0xF0)[index]]) * (width // 8), "little")
+        else:
+            half = 1 << (index - 3)
+            pattern = int.from_bytes((b"\x00" * half + b"\xff" * half) * (width // (16 * half)), "little")
+        patterns[key] = pattern
+    return patterns, width
+
+
 def same_function(new_eval, new_net, old_eval, old_net):
     inputs = sorted(new_eval.support(new_net) | old_eval.support(old_net))
     if len(inputs) > EXACT_INPUTS:
         return False
-    width = 1 << len(inputs)
-    patterns = {}
-    for index, key in enumerate(inputs):
-        block = (1 << (1 << index)) - 1
-        period = 1 << (index + 1)
-        pattern = 0
-        for start in range(1 << index, width, period):
-            pattern |= block << start
-        patterns[key] = pattern
+    patterns, width = exhaustive(inputs)
     new_value = new_eval.evaluate(new_net, patterns.__getitem__, width, {})
     old_value = old_eval.evaluate(old_net, patterns.__getitem__, width, {})
     return new_value == old_value
@@ -409,7 +425,7 @@ def build_patch(old, new, places, plan, chain_count, ring_chain):
     # Nets: copied cells' outputs and added registers' outputs are new nets,
     # everything else maps onto the layout's own net of the same source
     def new_net_name(net):
-        return "eco_" + net
+        return PREFIX + net
 
     def mapped(net):
         if net in reused:
@@ -439,7 +455,7 @@ def build_patch(old, new, places, plan, chain_count, ring_chain):
             connections[pin] = target
             if fresh:
                 created_nets.add(target)
-        instances.append(("eco_" + name, master, connections))
+        instances.append((PREFIX + name, master, connections))
 
     # Added registers take the clock net and scan enable of the nearest
     # register of the same clock in the layout
@@ -498,8 +514,8 @@ def build_patch(old, new, places, plan, chain_count, ring_chain):
 
     # DEAD CELLS
     new_loads = [(net, (name, pin)) for name, _, connections in instances for pin, net in connections.items()
-                 if pin in new.instances[name[len("eco_"):]][1] and
-                 new.direction(name[len("eco_"):], pin) == "input"]
+                 if pin in new.instances[name[len(PREFIX):]][1] and
+                 new.direction(name[len(PREFIX):], pin) == "input"]
     new_loads += [(item["net"], (item["instance"], item["pin"])) for item in reconnect]
     removed = sweep_dead(old, reconnect, scan, new_loads)
 
@@ -615,7 +631,7 @@ def stitch(old, chains, lengths, smp, flops, estimate, places):
         flop = next(item for item in flops if item["name"] == insert["flop"])
         flop["SI"] = old.instances[insert["before"]][1]["SI"]
         if distance(places[insert["after"]], estimate[flop["name"]]) > SCAN_BUFFER_UM:
-            buffer = {"name": f"eco_scan_buffer_{number}", "A": flop["SI"], "Y": f"eco_scan_link_{number}",
+            buffer = {"name": f"{PREFIX}scan_buffer_{number}", "A": flop["SI"], "Y": f"{PREFIX}scan_link_{number}",
                       "place": places[insert["after"]]}
             insert["buffer"] = buffer
             flop["SI"] = buffer["Y"]
@@ -723,7 +739,7 @@ def write_tcl(patch, path):
     lines.append("# START PLACES")
     lines.append("set eco_placed {}")
     for name, master, _ in patch["instances"]:
-        x, y = patch["estimate"][name[len("eco_"):]]
+        x, y = patch["estimate"][name[len(PREFIX):]]
         lines.append(f"lappend eco_placed [list {tcl_name(name)} {int(x * DBU)} {int(y * DBU)}]")
     for flop in patch["flops"]:
         x, y = patch["estimate"][flop["name"]]
@@ -760,7 +776,10 @@ def main():
     parser.add_argument("--stitch-report", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default=PREFIX,
+                        help="start of the added cells' and nets' names, one of its own for each patch of a layout")
     args = parser.parse_args()
+    globals()["PREFIX"] = args.prefix
 
     try:
         cells = read_liberty(args.lib)
@@ -772,6 +791,13 @@ def main():
         chain_count = int(re.search(r"^set SCAN_CHAINS (\d+)", config, re.M).group(1))
         ring_chain = int(re.search(r"^set SCAN_RING_CHAIN (\d+)", config, re.M).group(1))
         patch = build_patch(old, new, places, plan, chain_count, ring_chain)
+        names = [name for name, _, _ in patch["instances"]] + [flop["name"] for flop in patch["flops"]] + \
+            [insert["buffer"]["name"] for insert in patch["scan"] if "buffer" in insert]
+        clashes = [name for name in names if name in old.instances] + \
+            [net for net in patch["nets"] if net in old.driver or net in old.loads]
+        if clashes:
+            raise PatchError(f"{len(clashes)} added names are taken in the layout, such as {clashes[0]}; "
+                             f"give the patch a prefix of its own")
     except PatchError as error:
         print(f"eco_patch: {error}")
         return 2

@@ -33,9 +33,11 @@ puts "patch: $emptied nets left without pins are removed"
 
 # START PLACES
 # A new cell joins the region of its unit, found from a released cell of the
-# same unit, and starts at the mean place of the cells it connects to.
+# same unit, and starts at the mean place of the cells it connects to. Its
+# name is the synthesized cell's behind the patch's prefix (eco_ for release
+# 1.1, order_ for release 1.1.1).
 proc unit_of {name} {
-    regsub {^eco_} $name {} name
+    regsub {^(eco|order)_} $name {} name
     if {![regexp {^(.*)\.[^.]*$} $name -> unit]} {
         return ""
     }

@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_patch import Evaluator, Netlist, PatchError, read_liberty, write_stitch_report  # noqa: E402
+from eco_patch import Evaluator, Netlist, PatchError, exhaustive, read_liberty, write_stitch_report  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\w+?)_([a-z0-9]+)_(\d+)$")
 HELD_LAYERS = {"M5", "M6", "M7", "M8", "M9"}
@@ -85,19 +85,6 @@ def trace_chains(components, nets, pins, count):
 
 
 # FUNCTIONS
-def exhaustive(inputs):
-    width = 1 << len(inputs)
-    patterns = {}
-    for index, key in enumerate(inputs):
-        block = (1 << (1 << index)) - 1
-        period = 1 << (index + 1)
-        pattern = 0
-        for start in range(1 << index, width, period):
-            pattern |= block << start
-        patterns[key] = pattern
-    return patterns, width
-
-
 def address_bit(key):
     match = re.search(r"address_q\[(\d+)\]", key[0])
     return int(match.group(1)) if match else None
@@ -161,6 +148,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--ring-chain", type=int, default=15)
     parser.add_argument("--stitch-report", required=True, help="the released chain table")
+    parser.add_argument("--used-before", nargs="*", default=[], metavar="PLAN.json",
+                        help="plans of earlier ECOs on this layout, whose spare cells are no longer free")
     parser.add_argument("--edits", required=True, help="Tcl edits for the layout stage")
     parser.add_argument("--report", required=True, help="JSON record of the change")
     args = parser.parse_args()
@@ -179,13 +168,17 @@ def main():
 
     # SPARES USED
     used = set(plan["cells"])
+    before = set()
+    for earlier in args.used_before:
+        before |= set(json.loads(Path(earlier).read_text())["cells"])
     for name in used:
         check(SPARE.match(name) and name in released.instances, f"{name} is not a spare cell of the layout")
+        check(name not in before, f"{name} is used by an earlier ECO")
     by_group = defaultdict(lambda: defaultdict(int))
     free = defaultdict(lambda: defaultdict(int))
     for name, (master, _) in released.instances.items():
         match = SPARE.match(name)
-        if match and not name.endswith("_tie"):
+        if match and not name.endswith("_tie") and name not in before:
             (by_group if name in used else free)[match.group(1)][match.group(2)] += 1
 
     # CONNECTIONS
