@@ -43,6 +43,8 @@ include flow/metal.mk
 -include tb/bench.mk
 include tb/metal.mk
 include tb/order.mk
+include tools/order.mk
+include flow/order.mk
 -include model/model.mk
 -include formal/formal.mk
 
@@ -54,17 +56,23 @@ ci:
 	bash .ci/steps.sh
 
 # SIGN-OFF
-# From a clean checkout, two build chains run side by side: release 1.0.1 to
-# its GDS and then the release 1.1 patch on its database, and the 1 GHz grade
-# to its GDS and then the release 1.3 metal ECO on its database. Each
-# configuration is signed off as soon as its own GDS is written, and the
+# make signoff signs off the two current releases from a clean checkout, in
+# two build chains side by side: release 1.0.1 to its GDS, the release 1.1
+# patch on its database and the release 1.1.1 patch on that; and the 1 GHz
+# grade to its GDS, the release 1.3 metal ECO on its database and the
+# release 1.3.1 metal ECO on that. Each ECO starts only from the database
+# that its release signed off (order/start.sha256, grade/order/start.sha256).
+# Each configuration is signed off as soon as its own GDS is written, and the
 # project's own checks of what sign-off does not measure or leaves to random
 # cycles follow on its final layout, with the flow's own final timing beside
 # sign-off's. Every check runs even after another fails, and the target fails
 # if any did.
+# make signoff-previous signs off the four earlier releases in the same way
+# (1.0.1, 1.1, 1.2 and 1.3).
 # SIGNOFF_ARGS applies to every configuration, and SIGNOFF_ARGS_RELEASED,
-# SIGNOFF_ARGS_ECO, SIGNOFF_ARGS_1GHZ and SIGNOFF_ARGS_METAL replace it for
-# one, so that the release bars can apply to some and not to others.
+# SIGNOFF_ARGS_ECO, SIGNOFF_ARGS_1GHZ, SIGNOFF_ARGS_METAL, SIGNOFF_ARGS_ORDER
+# and SIGNOFF_ARGS_METAL_ORDER replace it for one, so that the release bars
+# can apply to some and not to others.
 # --record writes a run's figures to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PATCH_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)-eco
@@ -75,13 +83,15 @@ SIGNOFF_ARGS_RELEASED ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_ECO ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_1GHZ ?= $(SIGNOFF_ARGS)
 SIGNOFF_ARGS_METAL ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_ORDER ?= $(SIGNOFF_ARGS)
+SIGNOFF_ARGS_METAL_ORDER ?= $(SIGNOFF_ARGS)
 
-# Four sign-off runs can overlap, so each takes a quarter of the cores (at
-# least one job). SIGNOFF_JOBS is apart from the layout tool's THREADS, which
-# must stay at 4 for the layouts to repeat exactly. The two ECO layouts are
-# built beside the first two sign-off runs and add their THREADS on top. This
-# is accepted, since the ECO stages are short beside a sign-off run.
-SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / 4 )); echo $$(( jobs > 0 ? jobs : 1 )))
+# make signoff runs two sign-off runs side by side, so each takes half of the
+# cores, and make signoff-previous four, a quarter each (at least one job).
+# SIGNOFF_JOBS is apart from the layout tool's THREADS, which must stay at 4
+# for the layouts to repeat exactly.
+SIGNOFF_SHARE ?= 2
+SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) / $(SIGNOFF_SHARE) )); echo $$(( jobs > 0 ? jobs : 1 )))
 
 # Every recording run rewrites runs/signoff.csv, so it holds this lock while
 # it runs and recording runs go one after another.
@@ -104,33 +114,47 @@ define signoff_run
 	exit $$status
 endef
 
-SIGNOFF_LOGS := build/signoff/$(TOP).log build/signoff/$(TOP)-checks.log \
+SIGNOFF_LOGS := build/signoff/$(TOP)-order.log build/signoff/$(TOP)-order-checks.log \
+	$(GRADE_BUILD)/signoff/start-def.log \
+	$(GRADE_BUILD)/signoff/$(TOP)_1ghz-order.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz-order-checks.log
+PREVIOUS_SIGNOFF_LOGS := build/signoff/$(TOP).log build/signoff/$(TOP)-checks.log \
 	build/signoff/$(TOP)-eco.log build/signoff/$(TOP)-eco-checks.log \
 	$(GRADE_BUILD)/signoff/start-def.log \
 	$(GRADE_BUILD)/signoff/$(TOP)_1ghz.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz-checks.log \
 	$(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco.log $(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco-checks.log
 
 .PHONY: grade-gds grade-start-def eco-layout metal-layout own-checks
-.PHONY: signoff-released signoff-eco signoff-grade signoff-metal
+.PHONY: signoff-previous signoff-released signoff-eco signoff-grade signoff-metal signoff-order signoff-metal-order
+.PHONY: order-layout-chain metal-order-layout-chain
 
-# At most four recipes run at once: a sign-off run and an ECO layout in each
-# chain, then four sign-off runs. A recipe's output is printed when it ends,
-# so that the stage logs of the two chains do not interleave.
-signoff:
+# A recipe's output is printed when it ends, so that the stage logs of the two
+# chains do not interleave. $(1): the targets, $(2): their logs, $(3): how
+# many run at once, $(4): settings for them.
+define signoff_chains
 	test -z "$(GRADE)" || { echo "make signoff builds every grade and takes no GRADE"; exit 1; }
 	mkdir -p build/signoff $(GRADE_BUILD)/signoff
-	rm -f $(SIGNOFF_LOGS)
+	rm -f $(2)
 	status=0; \
-	$(MAKE) -k -j 4 --output-sync=target --no-print-directory signoff-released signoff-eco signoff-grade signoff-metal || status=1; \
-	for log in $(SIGNOFF_LOGS); do \
+	$(MAKE) -k -j $(3) --output-sync=target --no-print-directory $(1) $(4) || status=1; \
+	for log in $(2); do \
 	    echo "=== $$log"; \
 	    cat $$log || status=1; \
 	done; \
 	echo "=== verdicts"; \
-	for log in $(SIGNOFF_LOGS); do \
+	for log in $(2); do \
 	    echo "$$log: $$(tail -n 1 $$log 2>/dev/null || echo 'not written, since its layout did not build')"; \
 	done; \
 	exit $$status
+endef
+
+# Two recipes run at once: the layouts and then the sign-off run of each chain
+signoff:
+	$(call signoff_chains,signoff-order signoff-metal-order,$(SIGNOFF_LOGS),2)
+
+# At most four recipes run at once: a sign-off run and an ECO layout in each
+# chain, then four sign-off runs
+signoff-previous:
+	$(call signoff_chains,signoff-released signoff-eco signoff-grade signoff-metal,$(PREVIOUS_SIGNOFF_LOGS),4,SIGNOFF_SHARE=4)
 
 grade-gds:
 	$(MAKE) GRADE=1ghz gds
@@ -167,6 +191,23 @@ signoff-grade: grade-gds
 
 signoff-metal: metal-layout
 	$(call signoff_run,signoff/solano_tme_1ghz_eco.toml,$(METAL_SIGNOFF_OUT),$(SIGNOFF_ARGS_METAL),GRADE=1ghz metal-checks,$(GRADE_BUILD)/signoff/$(TOP)_1ghz-eco)
+
+# Release 1.1.1 on release 1.1's final database, and release 1.3.1 on release
+# 1.3's, each checked against the hash of the database that its release
+# signed off
+order-layout-chain: eco-layout
+	sha256sum --check order/start.sha256
+	$(MAKE) order-gds
+
+metal-order-layout-chain: metal-layout
+	sha256sum --check grade/order/start.sha256
+	$(MAKE) GRADE=1ghz order-gds
+
+signoff-order: order-layout-chain
+	$(call signoff_run,signoff/solano_tme_order.toml,$(BUILD)/signoff/$(TOP)-order,$(SIGNOFF_ARGS_ORDER),order-checks,build/signoff/$(TOP)-order)
+
+signoff-metal-order: metal-order-layout-chain
+	$(call signoff_run,signoff/solano_tme_1ghz_order.toml,$(GRADE_BUILD)/signoff/$(TOP)_1ghz-order,$(SIGNOFF_ARGS_METAL_ORDER),GRADE=1ghz order-checks,$(GRADE_BUILD)/signoff/$(TOP)_1ghz-order)
 
 # The own checks of one final layout: scan shift through every chain, clock
 # figures, the floorplan check, the four-state start-up, the offset units'

@@ -89,3 +89,19 @@ order-sim-bad: order-sources
 	        { echo "sweep_order failed on the unfixed sources, but without: $$error"; exit 1; }; \
 	done; \
 	echo "caught: the unfixed sources fail sweep_order in both directions"
+
+# Every run of the fixed sources in the four-state simulator, after the
+# start-up run, for the own checks of the layouts that carry the fix
+ORDER_FIXED_FILES = +incdir+$(ORDER_SRC)/tb $(ORDER_RTL_FILES) $(wildcard $(ORDER_SRC)/tb/models/*.sv)
+ORDER_FOUR_STATE_RUN = printf '%s\n' $(ORDER_FIXED_FILES) $(ORDER_SRC)/tb/solano_tme_tb.sv $$entry \
+	+period_ns=$(ORDER_SMP_PERIOD_NS) > $$list && $(call SIM_FOUR_STATE,solano_tme_tb,$$list)
+
+.PHONY: order-four-state
+
+order-four-state: order-sources
+	@test -n "$(SIM_FOUR_STATE)" || { echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1; }
+	$(MAKE) sim-four-state $(ORDER_BENCH_VARS) BENCH_RUNS= SMP_PERIOD_NS=$(ORDER_SMP_PERIOD_NS)
+	$(METAL_RUN_LIST) $(ORDER_DESIGN) > $(ORDER_BENCH_DIR)/four_state/runs.txt
+	grep -q 'sweep_order' $(ORDER_BENCH_DIR)/four_state/runs.txt
+	@$(call metal_runs,ORDER_FOUR_STATE_RUN,$(ORDER_BENCH_DIR)/four_state/runs.txt,$(ORDER_BENCH_DIR)/four_state); \
+	exit $$failed
