@@ -90,7 +90,7 @@ def main():
     for name, (master, x, y) in patched.items():
         if name in copied:
             mark(x, y, COPIED, 3)
-        elif name.startswith("eco_scan_buffer"):
+        elif name not in released and re.match(r"^[a-z0-9]+_scan_buffer", name):
             mark(x, y, BUFFER, 4)
     for name in patch["added_registers"]:
         mark(patched[name][1], patched[name][2], FLOP, 6)

@@ -401,9 +401,9 @@ handoff: gds patch-gds grade-gds
 # The views of one final database, HANDOFF_FLOW/final, in HANDOFF_DIR. The
 # flow must be one of the grade that make builds, since the constraints,
 # clock targets and floorplan follow GRADE and not the database. The metal
-# ECO's flow belongs to the 1 GHz grade.
+# ECOs' flows belong to the 1 GHz grade.
 handoff-views:
-	$(if $(filter $(FLOW_DIR) $(PATCH_FLOW) $(if $(filter 1ghz,$(GRADE)),$(METAL_FLOW)),$(HANDOFF_FLOW)),,\
+	$(if $(filter $(FLOW_DIR) $(PATCH_FLOW) $(ORDER_FLOW) $(if $(filter 1ghz,$(GRADE)),$(METAL_FLOW)),$(HANDOFF_FLOW)),,\
 	    $(error $(HANDOFF_FLOW) is no flow of this grade))
 	test -f $(HANDOFF_DB)
 	mkdir -p $(HANDOFF_WORK)

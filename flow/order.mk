@@ -161,3 +161,53 @@ order-paths:
 	if [ $$status -ne 0 ]; then tail -5 $(ORDER_PATHS_DIR)/*.log; exit 1; fi
 	! grep -l -E '^(\[?ERROR|Error:)' $(ORDER_PATHS_DIR)/*.log
 	cat $(ORDER_PATHS_DIR)/*_SS.txt $(ORDER_PATHS_DIR)/*_FF.txt
+
+# HAND-OFF VIEWS
+# Releases 1.1.1 and 1.3.1 ship the views of their final layouts. Each
+# release's views are written by make handoff-order beside the views of the
+# release it patches (make handoff), and held against them: the abstract
+# byte for byte, since no cell moved and no port changed, and the timing
+# models within 1% or 0.5 ps in every table, except for the differences
+# that the ECO explains (order/model_differences.json,
+# grade/order/model_differences.json).
+HANDOFF_ORDER := build/handoff-1.1.1
+HANDOFF_METAL_ORDER := build/1ghz/handoff-1.3.1
+VIEW_COMPARE_ORDER = python3 flow/view_compare.py --lef $(TOP).lef --liberty $(HANDOFF_LIBERTY)
+
+.PHONY: handoff-order
+
+handoff-order:
+	test -z "$(GRADE)" || { echo "make handoff-order writes both grades' views and takes no GRADE"; exit 1; }
+	test -f $(HANDOFF_DIR)/$(TOP).lef && test -f $(HANDOFF_METAL)/$(TOP).lef || \
+	    { echo "handoff-order: the views of releases 1.1 and 1.3 are missing; make handoff first"; exit 1; }
+	status=0; \
+	$(MAKE) handoff-views HANDOFF_FLOW=build/order/flow HANDOFF_DIR=$(HANDOFF_ORDER) || status=1; \
+	$(MAKE) GRADE=1ghz handoff-views HANDOFF_FLOW=build/1ghz/order/flow HANDOFF_DIR=$(HANDOFF_METAL_ORDER) || status=1; \
+	cmp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_ORDER)/$(TOP).lef || status=1; \
+	cmp $(HANDOFF_METAL)/$(TOP).lef $(HANDOFF_METAL_ORDER)/$(TOP).lef || status=1; \
+	$(VIEW_COMPARE_ORDER) --explained order/model_differences.json --released $(HANDOFF_DIR) \
+	    --patched $(HANDOFF_ORDER) --report $(HANDOFF_ORDER)/work/compare.txt || status=1; \
+	$(VIEW_COMPARE_ORDER) --explained grade/order/model_differences.json --released $(HANDOFF_METAL) \
+	    --patched $(HANDOFF_METAL_ORDER) --report $(HANDOFF_METAL_ORDER)/work/compare.txt || status=1; \
+	exit $$status
+
+# ECO PICTURES
+# Release 1.1.1's cells over release 1.1's layout (copied cells in red,
+# removed cells' places in blue), and release 1.3.1's used spares over
+# release 1.3's (used in red, spares left in blue, new wiring in orange)
+ORDER_PICTURE_CAPTION ?= Release $(if $(GRADE),1.3.1,1.1.1) ECO on $(ORDER_FINAL)/$(TOP).def, drawn at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: order-picture
+
+order-picture: order-gds
+	mkdir -p doc/images
+ifeq ($(GRADE),1ghz)
+	$(PYTHON) flow/metal_picture.py --def $(ORDER_FINAL)/$(TOP).def --routed $(ORDER_STAGE)/routed.def \
+	    --nets $(ORDER_STAGE)/routed_nets.txt --report $(ORDER_STAGE)/metal.json \
+	    --macro-size fakeram_256x64 16.72 42.0 --macro-size fakeram7_256x32 8.36 42.0 \
+	    --caption "$(ORDER_PICTURE_CAPTION)" --output doc/images/order_1ghz.png
+else
+	$(PYTHON) flow/eco_picture.py --released-def $(PATCH_FINAL)/$(TOP).def --patched-def $(ORDER_FINAL)/$(TOP).def \
+	    --patch $(ORDER_FLOW)/13_patch/patch.json --macro-size fakeram_256x64 16.72 42.0 \
+	    --macro-size fakeram7_256x32 8.36 42.0 --caption "$(ORDER_PICTURE_CAPTION)" --output doc/images/order.png
+endif
