@@ -106,7 +106,7 @@ output_ns = [0.0, 2.0]
 mode = "func"
 
 # FROZEN
-# Release 1.3.1 starts from release 1.3's final layout. It reconnects six
+# Release 1.3.1 starts from release 1.3's final layout. It reconnects four
 # spare cells of the sequencer and adds wiring on M1 to M4 and the vias
 # between them, so the base layers, M5 to M9, the vias from V4 up, the clock
 # tree and every cell's place stay as released.
@@ -116,10 +116,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ECO TARGETS
-# No cell is added, removed, moved or resized. The plan routes 11 nets (6
+# No cell is added, removed, moved or resized. The plan routes 9 nets (4
 # new, 4 released nets joined from one kept pin and oldest_q's old next
 # state, which moves from the flop to a spare, from its driver) and takes the
-# wiring off 6 tie nets, so at most 17 nets change their wiring
+# wiring off 4 tie nets, so at most 13 nets change their wiring
 # (flow/metal_eco.py prints the same bound from the plan).
 [[goal]]
 figure = "cells_added"
@@ -139,7 +139,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 13
 
 # HOLD MARGIN FOR THE SOC
 # The specification (section Hold margin for the SoC) keeps 10 ps of hold
