@@ -10,7 +10,8 @@ release 1.0, and rows H2 and H3 by a route of those views at a scratch top.
 Rows E1 to E5 come from a review of the release 1.1 ECO plan, and row E6
 from sign-off on the first ECO layout. Rows G1 to G5 come from a review of
 the release 1.2 plan, the 1 GHz grade, and rows K1 to K5 from a review of
-the release 1.3 plan, a metal-only ECO of that grade.
+the release 1.3 plan, a metal-only ECO of that grade. Rows O1 and O2 come
+from a review of releases 1.1 and 1.3 after their release.
 Each row gives the failing case, its
 severity, the fix now in the Solano-TME specification (or the reason for
 none), and the test or run that covers it. A covering test stays
@@ -552,6 +553,36 @@ none), and the test or run that covers it. A covering test stays
        passed 26 of 26 steps in 2,262 s on a machine loaded by two
        sign-off runs (layout lane 1,208 s, 1.3 lane 1,907 s), not measured
        idle
+   * - O1
+     - Releases 1.1 and 1.3. A buffer swept under ``CTRL.hold`` and filled
+       again while the other waits full sweeps before the other once hold
+       is released, since ``oldest_q`` is loaded only when a buffer fills
+       while the other is not full. Repeated, the waiting sector is never
+       swept, and no flag reports it.
+     - high
+     - ``oldest_q`` is loaded at every fill, naming the other buffer when
+       it is full (``order/rtl.patch``), in release 1.1.1 (functional ECO
+       on release 1.1's database) and release 1.3.1 (metal-only ECO on
+       release 1.3's, from four SEQ spares).
+     - The bench run ``sweep_order`` (both directions, three rounds each),
+       which fails on the unfixed sources (``make order-sim-bad``);
+       sign-off of both releases, whose bench, gate-level runs and
+       equivalence include the change.
+     - planned: sign-off of releases 1.1.1 and 1.3.1
+   * - O2
+     - Releases 1.1 and 1.3. The 10 ps FF hold margin that the SoC is
+       promised (Solano-TME specification, section Hold margin for the SoC)
+       is judged by no check that fails: sign-off passes at a hold slack of
+       0, the record check lets a slack move by 2% of the period, and the
+       final timing comparison only marked differences over 3 ps.
+     - medium
+     - A goal of ``hold_slack_ns`` at least 0.010 in every configuration;
+       the final timing comparison fails on a difference over 3 ps unless
+       a setup difference is explained with its endpoint, bound and reason,
+       and never on a hold difference.
+     - Sign-off's goals check; ``make timing-compare-bad``.
+     - planned: sign-off of releases 1.1.1 and 1.3.1; ``make
+       timing-compare-bad`` passes in CI (six planted faults caught)
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan

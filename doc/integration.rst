@@ -111,6 +111,25 @@ the two grades now differ in function, and firmware tells them apart by
   including the clear that follows each ``clk_smp`` reset, and is cleared by
   writing 1 to it. ``stat_done`` and ``stat_overflow`` keep their meaning.
 
+Releases 1.1.1 and 1.3.1
+------------------------
+
+Releases 1.1.1 (900 MHz) and 1.3.1 (1 GHz) mend the order of sweeps: of two
+full buffers the one filled first now goes first in every case (section
+Measurement procedure). Nothing else changes in function, and ``ID`` keeps
+its version (2 at 900 MHz, 3 at 1 GHz). For the SoC:
+
+- Release 1.1.1 is a functional ECO on release 1.1's routed database: 12
+  cells added beside the sequencer and six removed, every released cell in
+  its place, and the touched nets routed again. Release 1.3.1 is a
+  metal-only ECO on release 1.3's: four spare cells of the sequencer
+  rewired, with M1 to M4 and V1 to V3 only, as in release 1.3.
+- The outline, pins, pin order and port budgets are unchanged, and no
+  flop joins or leaves a scan chain, so the chains keep their lengths and
+  the block's scan patterns stand.
+- The SoC takes a new set of the other views (GDS, netlist, SPEF, timing
+  models), since cells or wiring changed beside the sequencer.
+
 Pins and the notch
 ------------------
 
@@ -433,9 +452,10 @@ this procedure meets: when the buffer swept under hold fills again during
 the read-out while the other waited full, the younger sweeps first after
 hold is released, against the rule that the one filled first goes first.
 Repeated measurements can then leave the waiting sector unswept, and no
-flag reports it. Until a release carries the fix, write 2 to ``CTRL`` in
-step 6 (hold with capture disabled), so that no sector fills during the
-read-out, and write 1 in the last step as before.
+flag reports it. Releases 1.1.1 (900 MHz) and 1.3.1 (1 GHz) carry the fix.
+With an earlier release, write 2 to ``CTRL`` in step 6 (hold with capture
+disabled), so that no sector fills during the read-out, and write 1 in the
+last step as before.
 
 Resets
 ------
