@@ -69,14 +69,14 @@ and ``rst`` the ``clk_smp`` reset:
   reset, and ``swap`` = (``E`` xor ``FT``) and not ``rst`` is exactly the
   case that the fix adds;
 - in that case the new next state is the other buffer, whose complement
-  the released net ``net1394`` carries whenever ``swap`` is 1 (it is the
-  capture's next fill buffer, buffered);
+  the released net ``_1647_`` carries whenever ``swap`` is 1 (it is the
+  capture's next fill buffer, 0 in reset);
 - otherwise the next state is the released ``D``.
 
-``grade/order/plan.json`` builds ``swap ? not net1394 : D`` from four
+``grade/order/plan.json`` builds ``swap ? not _1647_ : D`` from four
 spares: the XOR2, a NAND2 with the reset-released net ``net2427`` for
 ``swap_n``, a NAND2 of ``swap_n`` and ``D``, and the OAI21, whose output
-``not ((swap_n or net1394) and NAND2(swap_n, D))`` is the new D of
+``not ((swap_n or _1647_) and NAND2(swap_n, D))`` is the new D of
 ``oldest_q``. The D pin moves from the released AO21 to the OAI21, so the
 load enable reaches it through three or four gates. ``flow/metal_eco.py``
 compares the new next state with the synthesis of the fixed sources over
