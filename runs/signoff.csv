@@ -27,6 +27,20 @@ solano_tme-eco,setup_slack_ns,0.058319
 solano_tme-eco,synth_cells,53343
 solano_tme-eco,timed_endpoints,37672
 solano_tme-eco,wire_length_um,473233
+solano_tme-order,bench_sweep_cycles,2096
+solano_tme-order,cell_area_um2,8893.79
+solano_tme-order,core_area_um2,33381.8
+solano_tme-order,die_area_um2,34437.4
+solano_tme-order,excepted_endpoints,184
+solano_tme-order,exceptions,16
+solano_tme-order,hold_slack_ns,0.010484
+solano_tme-order,max_delays_ns,1
+solano_tme-order,period_ns,1.111
+solano_tme-order,power_mw,30.5707
+solano_tme-order,setup_slack_ns,0.039215
+solano_tme-order,synth_cells,53348
+solano_tme-order,timed_endpoints,37672
+solano_tme-order,wire_length_um,474025
 solano_tme_1ghz,bench_sweep_cycles,2096
 solano_tme_1ghz,cell_area_um2,8982.15
 solano_tme_1ghz,core_area_um2,33381.8
