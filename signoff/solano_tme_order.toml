@@ -2,10 +2,12 @@ include = ["signoff/solano_tme.limits.toml", "signoff/solano_tme.bumps.toml"]
 name = "solano_tme-order"
 design = "order/design.json"
 
-# The lane-clear run of the patched bench simulates 2.85 ms, which takes
-# about 24 minutes on the final netlist at gate level, past the 20-minute
-# time-out of one gate-level run. Every time-out is doubled.
-patience = 2
+# The lane-clear run of the patched bench simulates 2.85 ms. In this
+# configuration's record run (run 33), beside another sign-off run, CI and
+# the hand-off views, it took up to 2,063 s on the final netlist at gate
+# level, 86% of the 2,400 s that patience 2 allows. Every time-out is
+# tripled.
+patience = 3
 
 # The patch stage's own slack run reads the routed patch with -D layout=...
 [vars]
