@@ -69,3 +69,17 @@ solano_tme_1ghz-eco,setup_slack_ns,0.042538
 solano_tme_1ghz-eco,synth_cells,54274
 solano_tme_1ghz-eco,timed_endpoints,37618
 solano_tme_1ghz-eco,wire_length_um,483817
+solano_tme_1ghz-order,bench_sweep_cycles,2096
+solano_tme_1ghz-order,cell_area_um2,8982.15
+solano_tme_1ghz-order,core_area_um2,33381.8
+solano_tme_1ghz-order,die_area_um2,34437.4
+solano_tme_1ghz-order,excepted_endpoints,184
+solano_tme_1ghz-order,exceptions,16
+solano_tme_1ghz-order,hold_slack_ns,0.010533
+solano_tme_1ghz-order,max_delays_ns,1
+solano_tme_1ghz-order,period_ns,1
+solano_tme_1ghz-order,power_mw,33.7086
+solano_tme_1ghz-order,setup_slack_ns,0.042538
+solano_tme_1ghz-order,synth_cells,57447
+solano_tme_1ghz-order,timed_endpoints,37618
+solano_tme_1ghz-order,wire_length_um,483882
