@@ -552,7 +552,9 @@ none), and the test or run that covers it. A covering test stays
        order and comparison steps added, a clean clone of commit 5d45ff7
        passed 26 of 26 steps in 2,262 s on a machine loaded by two
        sign-off runs (layout lane 1,208 s, 1.3 lane 1,907 s), not measured
-       idle
+       idle; a clean clone of commit bb6ce29, with releases 1.1.1 and
+       1.3.1 in the tree, passed 26 of 26 in 2,262 s beside two sign-off
+       runs (layout lane 1,121 s, 1.3 lane 1,779 s)
    * - O1
      - Releases 1.1 and 1.3. A buffer swept under ``CTRL.hold`` and filled
        again while the other waits full sweeps before the other once hold
@@ -568,7 +570,13 @@ none), and the test or run that covers it. A covering test stays
        which fails on the unfixed sources (``make order-sim-bad``);
        sign-off of both releases, whose bench, gate-level runs and
        equivalence include the change.
-     - planned: sign-off of releases 1.1.1 and 1.3.1
+     - passes: run 33, SIGNOFF PASS of releases 1.1.1 and 1.3.1 (29
+       checks each, bench 16 of 16, gate-level 24 of 24, equivalence 6
+       of 6 against the synthesis of the fixed sources), and every run of
+       the fixed bench in the four-state simulator on both grades' sources;
+       ``make order-sim-bad`` fails ``sweep_order`` on the unfixed sources
+       in both directions. The release run of both configurations is not
+       made yet
    * - O2
      - Releases 1.1 and 1.3. The 10 ps FF hold margin that the SoC is
        promised (Solano-TME specification, section Hold margin for the SoC)
@@ -581,8 +589,11 @@ none), and the test or run that covers it. A covering test stays
        a setup difference is explained with its endpoint, bound and reason,
        and never on a hold difference.
      - Sign-off's goals check; ``make timing-compare-bad``.
-     - planned: sign-off of releases 1.1.1 and 1.3.1; ``make
-       timing-compare-bad`` passes in CI (six planted faults caught)
+     - passes: run 33, the goal met on both releases (+10.5 ps at FF in
+       both modes) and the comparison with no hold difference over 3 ps
+       on either layout; ``make timing-compare-bad`` passes in CI (six
+       planted faults caught). No run has yet seen the goal fail on a
+       layout below 10 ps
 
 The design review of the change itself gave one reviewer with no part in
 it the requirements, the new rows of the Solano-TME interface, the ECO plan

@@ -31,3 +31,4 @@ run,netlist_instances,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overfl
 30-metal-first-layout,54140,release 1.3 metal ECO layouts A to D (sign-off checks --only; D clean),0.043,0.000,0.011,0,0,8982,52.1,708,30-metal-first-layout.rst
 31-metal-record,54140,release 1.3 metal ECO final layout (record run; sign-off PASS),0.043,0.000,0.011,0,0,8982,52.1,3965,31-metal-record.rst
 32-release-1.3,54140,final layouts of 1.0.1 / 1.1 ECO / 1 GHz grade / 1.3 ECO (empty build; release; 1.3 ECO figures; 1.1 ECO and grade runs unfinished),0.043,0.000,0.011,0,0,8982,52.1,12450,32-release-1.3.rst
+33-order-record,,final layouts of releases 1.1.1 and 1.3.1 (record runs; sign-off PASS both),0.039 / 0.043,0.000,0.010 / 0.011,0,0,8894 / 8982,,8920 / 5040,33-order-record.rst
